@@ -1,0 +1,331 @@
+Musi-FGDMX interface
+====================
+
+This document gives what can be seen at the pins and through the configuration
+ring of both levels, fully enough to build a testbench from it. The function
+behind it is described in the specification (``doc/spec.rst``). Bytes are
+numbered in transmission order, and byte 0 of a 128-bit word is bits
+``[127:120]``. A transfer on any port happens at a rising edge of its clock.
+
+Top level ``fgdmx_top``
+-----------------------
+
+=====================  ===  =====  =========  ==========================================
+Port                   Dir  Width  Clock      Description
+=====================  ===  =====  =========  ==========================================
+``line<p>_data``       in   128    core_clk   Line word of port p (p = 0 to 3)
+``line<p>_valid``      in   1      core_clk   ``line<p>_data`` holds a word
+``line<p>_sof``        in   1      core_clk   The word is the overhead word of row 1
+``client<p>_data``     out  128    core_clk   Client word of link p
+``client<p>_id``       out  9      core_clk   Client number of that word (0 to 511)
+``client<p>_valid``    out  1      core_clk   A client word is offered
+``client<p>_ready``    in   1      core_clk   The mapper takes the offered word
+``ring_in_data``       in   8      ring_clk   Ring byte in
+``ring_in_valid``      in   1      ring_clk   ``ring_in_data`` holds a byte
+``ring_in_start``      in   1      ring_clk   The byte is the first of a packet
+``ring_out_data``      out  8      ring_clk   Ring byte out
+``ring_out_valid``     out  1      ring_clk   ``ring_out_data`` holds a byte
+``ring_out_start``     out  1      ring_clk   The byte is the first of a packet
+``core_clk``           in   1                 873.5 MHz core clock
+``ring_clk``           in   1                 100 MHz ring clock, asynchronous to core_clk
+``core_rst_n``         in   1      async      Core reset, asserted low
+``ring_rst_n``         in   1      async      Ring reset, asserted low
+``scan_en``            in   1                 Scan shift enable (0 in functional mode)
+``test_mode``          in   1                 Test mode (0 in functional mode)
+``scan_in``            in   80                Scan chain inputs
+``scan_out``           out  80                Scan chain outputs
+=====================  ===  =====  =========  ==========================================
+
+Scan chains are stitched after synthesis. Bits ``16p+15`` to ``16p`` of
+``scan_in`` and ``scan_out`` carry the chains of partition p, and bits 79 to 64
+carry the chains of the top's own logic. In the RTL, ``scan_out`` is driven low
+and ``scan_in`` is unused.
+
+Partition ``fgdmx_port``
+------------------------
+
+=====================  ===  =====  =========  ==========================================
+Port                   Dir  Width  Clock      Description
+=====================  ===  =====  =========  ==========================================
+``line_data``          in   128    core_clk   Line word
+``line_valid``         in   1      core_clk   ``line_data`` holds a word
+``line_sof``           in   1      core_clk   The word is the overhead word of row 1
+``word_data``          out  128    core_clk   Client word
+``word_client``        out  9      core_clk   Client of that word
+``word_valid``         out  1      core_clk   A client word leaves in this cycle
+``grant_client``       in   9      core_clk   Client of a grant
+``grant_total``        in   14     core_clk   Granted total G of that client
+``grant_valid``        in   1      core_clk   A grant is offered in this cycle
+``locked``             out  1      core_clk   The multiframe aligner is locked
+``ring_in_data``       in   8      ring_clk   Ring byte in
+``ring_in_valid``      in   1      ring_clk   Byte valid
+``ring_in_start``      in   1      ring_clk   First byte of a packet
+``ring_out_data``      out  8      ring_clk   Ring byte out
+``ring_out_valid``     out  1      ring_clk   Byte valid
+``ring_out_start``     out  1      ring_clk   First byte of a packet
+``core_clk``           in   1
+``ring_clk``           in   1
+``core_rst_n``         in   1      async
+``ring_rst_n``         in   1      async
+``scan_en``            in   1
+``test_mode``          in   1
+``scan_in``            in   16
+``scan_out``           out  16
+=====================  ===  =====  =========  ==========================================
+
+``word_*`` is a plain valid-qualified bus with no backpressure, at most one word
+a cycle. A grant is taken in every cycle in which ``grant_valid`` is high, and
+``locked`` is registered.
+
+Line stream
+-----------
+
+The deframer sends one 128-bit word per cycle with ``line<p>_valid`` high, and
+may leave cycles empty. The valid words form rows of 239 words. The first valid
+word of a row is the overhead word (OTU columns 1 to 16) and the other 238 are
+OPU4 payload words. ``line<p>_sof`` is high with the overhead word of row 1 of
+each frame. A frame has four rows, so ``line<p>_sof`` comes every 956 valid
+words. The partition counts the row position over valid words only and sets it
+to 0 at every word that has ``sof`` high. Until the first ``sof`` after a core
+reset, words are ignored.
+
+The overhead word carries the slot number of its row's first payload word in
+bytes 14 and 15: the slot number is ``{byte14[0], byte15[7:0]}``. The other bits
+of the overhead word are ignored.
+
+Each payload word is one slot.
+
+=========  ================================================================
+Byte       Content
+=========  ================================================================
+0          Byte count n, the number of valid client bytes (0 to 14)
+1          CRC-8 over byte 0 and bytes 2 to 15
+2 to 15    Client bytes, of which the first n are valid
+=========  ================================================================
+
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1 (0x07), starts from 0x00, takes
+each byte most significant bit first, in the order byte 0, byte 2, byte 3 up to
+byte 15, and has no final inversion. For example, a slot whose bytes 0 and 2 to 15 are all zero
+has CRC 0x00. With byte 0 equal to 0x01 and bytes 2 to 15 zero the CRC is 0xb5,
+and with byte 0 equal to 14 and bytes 2 to 15 equal to 1 to 14 it is 0x10.
+
+Client links
+------------
+
+Link p carries the client words of line port p. ``client<p>_data`` carries 16
+bytes of client p's stream in order, byte 0 first. A word moves at a rising
+edge at which ``client<p>_valid`` and ``client<p>_ready`` are both high. While
+``client<p>_valid`` is high and ``client<p>_ready`` low, ``client<p>_data`` and
+``client<p>_id`` hold still. The merge holds eight words per link behind the
+output register. Starting from an empty merge, the mapper may hold
+``client<p>_ready`` low for up to 8 consecutive cycles at any line load and no
+word is lost. A word that arrives at a full merge is dropped and counted in the
+top's ``DROP<p>`` counter. The words of one link leave in the order in which
+their slots arrived on the line.
+
+Grant bus
+---------
+
+The pacer drives ``grant_client``, ``grant_total`` and ``grant_valid`` of
+partition p for one cycle at each visit of an enabled client of port p while
+that port is locked. The partition writes ``grant_total`` as the client's
+granted total G. Grants are taken in every cycle after the core reset sweep,
+whether or not any client is provisioned.
+
+Configuration ring
+------------------
+
+The ring runs through the top's ring head (hop 0) and then partitions 0 to 3
+(hops 1 to 4), from ``ring_in`` to ``ring_out``. Every packet is 8 bytes, sent
+on 8 consecutive cycles of ``ring_clk`` with ``valid`` high, and ``start`` high
+with the first byte only.
+
+======  ==================================================================
+Byte    Content
+======  ==================================================================
+0       Command. Bit 7 is 1 in a response. Bits 6 to 4 are the response
+        status (0 in a request). Bits 3 to 0 are the operation, 1 read and
+        2 write.
+1       Hop count
+2, 3    Register address, most significant byte first
+4 to 7  Data, most significant byte first
+======  ==================================================================
+
+====================  =====================================================
+Status                Meaning
+====================  =====================================================
+0 done                The read or write was carried out
+1 busy                The node had a request outstanding, or its core
+                      domain was in reset or in the sweep after it
+2 error               Unknown operation or address, a write to a
+                      read-only register, or a calendar access while a
+                      page switch is pending
+3 aborted             A core reset arrived while the request was
+                      outstanding
+====================  =====================================================
+
+A node takes a request whose hop count is 0. It passes on every other request
+with the hop count decremented by one, and passes responses unchanged. A request
+that leaves ``ring_out`` therefore has its hop count reduced by 5. Bytes that
+do not belong to a packet begun by ``start`` are ignored, and a packet cut short
+by a new ``start`` is dropped.
+
+Registers in the ring domain (``ID``) are answered in place: the request is
+turned into a response as it passes. A request for a core-domain register is
+removed from the stream, carried out, and answered by a response packet that
+the node sends in the first gap after the request completes. The response keeps
+the request's hop count (0) and address, and its data is the read value or, for
+a write, the written value. A node has at most one core request outstanding. A
+request that reaches it while one is outstanding, or while its core domain is in
+reset or in the sweep, is answered in place with status busy and its data
+unchanged. A node delays packets by a fixed number of cycles and keeps their
+order, apart from a response that it inserts.
+
+Registers
+---------
+
+Every register is 32 bits wide. Unused bits read as zero and are ignored on a
+write. Counters are 32-bit, wrap, are read-only and are cleared by a core reset.
+
+Top (hop 0)
+~~~~~~~~~~~
+
+========================  ====  ==========================================
+Address                   Kind  Content
+========================  ====  ==========================================
+0x0000 ``ID``             RO    0x46470100, ring domain, always answered
+0x0001 ``STATUS``         RO    bits 3 to 0: ``locked`` of ports 3 to 0
+0x0010 + p ``DROP<p>``    RO    words dropped at the full merge of link p
+0x0020 ``PACER_FILL``     WO    writes the value as ``PACER_CONFIG`` of all
+                                2,048 pacer contexts (reads return 0)
+0x0021 ``PACER_ENABLED``  RO    number of enabled pacer contexts, 0 to 2,048
+0x4000 + 2i               RW    ``PACER_CONFIG`` of pacer context i
+0x4001 + 2i               RO    ``PACER_STATE`` of pacer context i
+========================  ====  ==========================================
+
+Pacer context i serves client c of port p with i = 4c + p.
+
+===============  ======  ===================================================
+Register         Bits    Field
+===============  ======  ===================================================
+PACER_CONFIG     31      enable
+PACER_CONFIG     27:0    increment, words per visit, unsigned with 16
+                         fraction bits (0x10000 is one word a visit)
+PACER_STATE      29:16   granted total G
+PACER_STATE      15:0    fraction of the accumulator
+===============  ======  ===================================================
+
+Partition (hops 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  ====  ========================================
+Address                       Kind  Content
+============================  ====  ========================================
+0x0000 ``ID``                 RO    0x46470200, ring domain, always answered
+0x0001 ``STATUS``             RO    bit 0 ``locked``, bit 1 active page,
+                                    bit 2 page switch pending, bits 25 to 16
+                                    enabled entries in the active page
+0x0002 ``CONTROL``            RW    bit 0 written 1 requests a page switch,
+                                    and reads 1 until the switch is made
+0x0010 ``DISCARDED``          RO    payload words discarded out of lock
+0x0011 ``CRC_ERRORS``         RO    slots of enabled entries with a bad CRC
+0x0012 ``COUNT_ERRORS``       RO    slots with a good CRC and an illegal count
+0x0013 ``CREDIT_DROPS``       RO    client words dropped for lack of credit
+0x0014 ``STALE_RESIDUES``     RO    residues dropped as older than their row
+0x0015 ``WORDS_OUT``          RO    client words sent on ``word_*``
+0x0016 ``LOCK_LOSSES``        RO    changes from locked to unlocked
+0x1000 + s ``CAL_ENTRY``      RW    calendar entry of slot s (0 to 511) in
+                                    the standby page, bits 15 to 0
+0x1200 + w ``CAL_WORD``       RW    calendar word w (0 to 255) of the
+                                    standby page: slot 2w in bits 15 to 0,
+                                    slot 2w+1 in bits 31 to 16
+0x2000 + 4c + k ``CONTEXT``   RW    lane k (0 to 2) of client c's context,
+                                    bits 15 to 0
+0x2000 + 4c + 3 ``GRANTED``   RO    lane 3 of client c, the granted total G
+============================  ====  ========================================
+
+==========  =======  ======================================================
+Field       Bits     Meaning
+==========  =======  ======================================================
+entry       8:0      client
+entry       9        enable
+entry       13:10    nominal byte count (0 to 14)
+lane 0      13:0     used total U
+lane 1      3:0      residue byte count (0 to 15)
+lane 1      4        residue bank within its bank pair
+lane 1      15:5     stamp bits 10 to 0
+lane 2      15:0     stamp bits 26 to 11
+lane 3      13:0     granted total G
+==========  =======  ======================================================
+
+The calendar registers reach the standby page only. The active page is never
+read or written by software.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. Call edge 1 the first rising edge of the
+clock at which the reset input is high.
+
+``core_rst_n`` alone clears every core-domain register of the level, then runs a
+sweep of 2,048 cycles that zeroes both calendar pages, the contexts and the
+pacer contexts. The first line word taken is the one sampled at edge 2,051 of
+``core_clk``. Until then line words are ignored, ``word_valid`` and
+``client<p>_valid`` stay low, no grant is sent, and requests for core registers
+are answered busy. A core request that is outstanding when the core reset is
+asserted is answered with status aborted. Core reset removes every client, so
+after it the ports deliver nothing until clients are provisioned again. The
+ring, and requests for ``ID``, keep working through a core reset.
+
+``ring_rst_n`` alone clears the ring nodes. Packets inside a node are lost, and
+a request that is outstanding is dropped without a response. Whether a dropped
+write took effect is free, because the core side may already have carried it
+out. Traffic and configuration are not touched. The first ring byte taken is
+the one sampled at edge 3 of ``ring_clk``, and the node may answer core
+requests busy for three more ``ring_clk`` cycles while the core side leaves its
+own copy of the ring reset.
+
+Requests that meet on one resource
+----------------------------------
+
+==========================================  =================================
+Case                                        Outcome
+==========================================  =================================
+Line read and software write of the         No conflict. Software reaches the
+calendar                                    standby page only, and the line
+                                            reads the active page.
+Page switch request and a software          A switch takes effect at the next
+calendar access                             locked payload word with slot
+                                            number 0. Until then calendar
+                                            accesses return error.
+Grant write and line read of lane 3 of      Order free. A slot reads either
+the same client in the same cycle           the old or the new G. Both are
+                                            correct because G only grows.
+Software context write and slots of that    The write takes effect between
+client in flight                            the slots ahead of it and those
+                                            behind it. Every slot behind it
+                                            starts from the written value,
+                                            and no slot ahead of it undoes
+                                            it.
+Residue read and leftover write in one      Never meet. The write goes to
+bank pair                                   the bank of its pair that the
+                                            read of that cycle leaves free.
+Software pacer write and a visit            The write is applied at the
+                                            client's next visit, before the
+                                            visit's update, so that visit
+                                            already uses the new increment
+                                            and enable. A read returns the
+                                            state after that visit.
+``PACER_FILL`` and a single pacer write     The node has one outstanding
+                                            request, so they never overlap.
+A request to a busy node                    Answered in place with status
+                                            busy.
+Core reset with a ring request pending      Response with status aborted.
+                                            The reset clears the state, so
+                                            the request leaves no trace.
+Ring reset with a ring request pending      Request dropped with no
+                                            response. Whether it took effect
+                                            is free. The next request after
+                                            the reset runs normally.
+==========================================  =================================
