@@ -3,7 +3,7 @@ Musi-FGDMX interface
 
 This document gives what can be seen at the pins and through the configuration
 ring of both levels, fully enough to build a testbench from it. The function
-behind it is described in the specification (``doc/spec.rst``). Bytes are
+behind it is described in the Musi-FGDMX specification. Bytes are
 numbered in transmission order, and byte 0 of a 128-bit word is bits
 ``[127:120]``. A transfer on any port happens at a rising edge of its clock.
 

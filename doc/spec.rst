@@ -8,7 +8,7 @@ LVT cells only and runs at 873.5 MHz (1.1448 ns). There are two levels. The
 partition ``fgdmx_port`` handles one line port, is hardened once and is placed
 four times. The top ``fgdmx_top`` holds the four partitions, the merge, the
 pacer and the head of the configuration ring. Pins and registers are listed in
-``doc/interface.rst``.
+the Musi-FGDMX interface document.
 
 Line port
 ---------
@@ -71,8 +71,8 @@ entry, in slot order, the partition does the following for the slot's client:
 
 1. If r is not zero and the residue is stale, the residue is dropped, counted
    in ``STALE_RESIDUES``, and r is taken as 0. A residue is stale when
-   ``(k - stamp) mod 2^27`` is 128 times ``SLOT_BANKS`` or more, where k is the
-   current slot's sequence number (512 with four banks).
+   ``(k - stamp) mod 2^27`` is more than 128 times ``SLOT_BANKS``, where k is
+   the current slot's sequence number (more than 512 with four banks).
 2. The credit is ``C = (G - U) mod 2^14``. If C is above 4,096, U is set to
    ``G - 4096`` (mod 2^14) and C is taken as 4,096.
 3. The bytes in hand are the r residue bytes followed by the slot's n valid
@@ -100,9 +100,10 @@ Credit rule
 ~~~~~~~~~~~
 
 The clamp in step 2 keeps G - U from wrapping while a client has slots. A
-client that has grants but no slots for more than four pacer rounds can
-accumulate more than 4,096 words, and the clamp then removes the excess at its
-first slot, so it comes back with less credit than it was granted. Software
+client that has grants but no slots gains up to 4,096 words a round. The clamp
+removes whatever it holds above 4,096 words at its first slot, and once it has
+gained 16,384 words (four rounds at the largest increment) G - U has wrapped as
+well, so it comes back with less credit than it was granted. Software
 therefore enables a client's pacer context just before the page switch that
 gives it slots and disables it after the switch that removes them.
 
@@ -131,11 +132,11 @@ sends nothing. A software write of ``PACER_CONFIG`` is applied at the client's
 next visit before that visit's update. ``PACER_FILL`` applies one value to all
 contexts over the next full round.
 
-The longest due at one visit is the increment's integer part, at most 4,095
-words. With a valid line word in every cycle, one port carries at most 4,079
-payload slots per round (4,096 x 238 / 239), which gives at most 3,570 client
-words of 16 bytes from 14-byte slots, so the credit range of 4,096 words covers
-a full-rate client.
+The longest due at one visit is the increment's integer part plus the carry
+from the fraction, at most 4,096 words. With a valid line word in every cycle,
+one port carries at most 4,079 payload slots per round (4,096 x 238 / 239),
+which gives at most 3,570 client words of 16 bytes from 14-byte slots, so the
+credit range of 4,096 words covers a full-rate client.
 
 Merge
 -----
@@ -176,10 +177,6 @@ clears the core domain and then sweeps the memories for 2,048 cycles. A ring
 reset alone clears only the ring nodes. The interface document gives the exact
 cycles.
 
-Scan is full, with one clock domain per chain and at most 400 flops a chain.
-Clock gates are ``ICGx*`` cells with their test enable on ``scan_en`` or
-``test_mode``.
-
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -193,3 +190,344 @@ bits are cleared before the clock stops. The ring nodes, the calendar's write
 path and the grant write path stay on the ungated clock. While idle, with ports
 locked and no client provisioned, only the aligner's counters and overhead
 capture run, which keeps idle standard-cell power under 15% of full load.
+
+Partition pipeline
+------------------
+
+A line word passes through ten stages, one a cycle, from the pin register at the
+west edge to the client word register at the east edge. The pipeline never
+stalls, because the line cannot be stopped.
+
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+c0     The line word is registered at the west pins.
+c1     The aligner updates the row position, captures the overhead and gives
+       the payload word its slot number and k. The CRC-8 starts.
+c2     The slot number addresses the active calendar page.
+c3     The calendar word is read and the slot's entry is registered.
+c4     The entry is in hand (client, enable, nominal count). The client
+       addresses the four context lanes at row c[8:2].
+c5     The context lanes are read and registered. The match among the older
+       slots of the same client is chosen.
+c6     The context is in hand, corrected by the youngest older slot of the
+       same client. The count and CRC verdict is ready.
+c7     The stale and credit checks are made, and the residue word is read
+       from the slot store.
+c8     The packer appends the slot's valid bytes to the residue and decides
+       whether a client word leaves.
+c9     The leftover is written to the slot store, lanes 0 to 2 are written
+       back and the client word is registered at the east pins.
+=====  ======================================================================
+
+A line word's calendar entry and client context must be in hand at most 6
+cycles after the word enters the partition. The table meets that with no cycle
+to spare. Every macro read takes two cycles, because the read data comes 218 ps
+after the clock edge (240 ps with the 10% derate) and goes straight into a flop
+with at most a 2:1 mux ahead of it. We keep logic off the read data because the
+macro views are typical only and their timing is an estimate. The calendar is
+addressed by the slot number, which the aligner gives in c1, so the calendar
+read takes c2 and c3 and the entry is in hand at c4. The entry's client
+addresses the context macros at once, so the context read takes c4 and c5 and
+the context is in hand at c6.
+
+Forwarded update
+~~~~~~~~~~~~~~~~
+
+A slot reads its context at c4, but the slots ahead of it write theirs back only
+at c9. Up to five older slots are in flight at that moment, and any of them can
+belong to the same client. The slot therefore compares its client with every
+stage from c5 to c9 and takes the youngest match, for the context lanes and the
+residue word alike. The slot five places ahead writes in the same cycle as the
+read, and the macro then returns the old row, so that slot is forwarded too. A
+slot six or more places ahead has already written the macro.
+
+The match among the slots two or more places ahead is chosen a cycle early, so
+only the slot directly ahead stays in a single-cycle loop. In that loop the
+update of one slot feeds the next slot of the same client in the following
+cycle. It is the 14-bit credit subtraction G - U, the compare of the byte sum
+r + n against 16, and the select between the forwarded and the stored residue
+and context. It must settle in 1,144.8 ps less 35 ps of uncertainty at the SS
+corner on RVT and LVT cells alone, so it is the first path we time after
+placement. For example, when one client holds slots 40 and 41, slot 41 takes
+U, r and the leftover bytes of slot 40 straight from that slot's update.
+
+A software write to a context lane takes a c4 slot of its own in a cycle without
+a payload word (each overhead word leaves one), so the same forwarding hands the
+written lane to every younger slot.
+
+Memories
+--------
+
+Each partition holds ten macros and the top two more, so the design has
+4 x 10 + 2 = 42 macros with four slot-store banks (58 with eight).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 17 10 33 30
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+     - Use per cycle
+   * - Calendar
+     - ``fakeram7_256x32``
+     - 2 per partition
+     - One page per macro, with the entries of slots 2w and 2w + 1 in word w.
+     - The line reads the active page, one word a cycle at most. Software
+       reaches only the standby page, and writes a single entry by reading the
+       word, merging the entry and writing the word back, because the macro
+       has no write mask. A page switch swaps the two roles.
+   * - Context
+     - ``fakeregfile_128x64``
+     - 4 per partition
+     - Lane k of client c lies in macro k, row c[8:2], in the 16-bit field
+       c[1:0] of the row, written under the bit mask.
+     - Lanes 0 to 2 take one read at c4 and one write at c9, each for a slot
+       or a software access. Lane 3 takes the read at c4 on its read port and
+       the grants on its write port, so the line and the pacer never
+       contend.
+   * - Slot store
+     - ``fakeram_256x128``
+     - ``SLOT_BANKS`` per partition (4)
+     - ``SLOT_BANKS`` / 2 pairs of two banks, each of 256 rows of 16 bytes. The
+       slot with sequence number k owns row k mod 256 of pair
+       (k div 256) mod (``SLOT_BANKS`` / 2).
+     - One residue read at c7 and one leftover write at c9, always in
+       different banks.
+   * - Pacer
+     - ``fakeram7_2048x39``
+     - 2 at the top
+     - Row i holds pacer context i. Its fields (enable, increment, fraction
+       and G) take 59 of the 78 bits of the two macros.
+     - A visit reads the row in one cycle and writes it back in the next.
+       Software accesses and ``PACER_FILL`` are applied during visits and
+       take no cycles of their own.
+
+The sweep after a core reset zeroes the calendar pages, the contexts and the
+pacer, one row a cycle, and its length of 2,048 cycles is set by the pacer's
+2,048 rows. The slot store needs no clearing, because a residue is reached only
+through a context, and the sweep leaves every context with r = 0.
+
+Slot store banks
+~~~~~~~~~~~~~~~~
+
+The slot store holds the unsent bytes of each client, at most 15, in the row of
+that client's latest slot. Every slot reads its client's residue and writes its
+own leftover, so every cycle has one read and one write. A slot's row follows
+from k, and its leftover goes into the bank of its pair that the read of the
+same cycle leaves free. Lane 1 of the context records that bank. For example,
+with four banks the slot with k = 700 owns row 188 of pair 0 (700 div 256 = 2,
+and 2 mod 2 = 0). If the residue read in the cycle of its write goes to bank 1
+of pair 0, the leftover goes into bank 0.
+
+A row comes round again after 256 x ``SLOT_BANKS`` / 2 = 128 x ``SLOT_BANKS``
+slots, 512 with four banks. The parameter is even because the banks work in
+pairs, and a pair always has one bank that the read leaves free. It is at least
+4 because a client with a single slot in the page has a slot every 512, while
+two banks would keep its residue for only 256. Eight banks keep a residue for
+1,024 slots, longer than the gap of up to 1,023 slots that a page switch can
+make, so more than eight gains nothing. The count is set after the first
+synthesis to bring the cell count nearest to the estimate, and 4 is the
+starting point.
+
+Note that six banks break the row order where k wraps, because 2^27 is not a
+multiple of 768. Pair 0 then comes round after 512 slots instead of 768, and a
+residue between 512 and 768 slots old at that moment, which only a page switch
+can leave, may have been overwritten and still be read as fresh. Six banks
+would need the pair index counted on its own.
+
+Register file model
+~~~~~~~~~~~~~~~~~~~
+
+The platform's model of ``fakeregfile_128x64`` does not have the pins of its LEF
+and ORs writes into the array, so the context scheme cannot be simulated on it.
+We keep our own two-port model with the LEF's pins (``rclk``, ``ren_in``,
+``raddr_in`` and ``rdata_out`` for reading, ``wclk``, ``wen_in``, ``waddr_in``,
+``wdata_in`` and ``wmask_in`` for writing). It writes under the bit mask,
+registers the read data, and returns the old row when a row is read and
+written in the same cycle. The sign-off configuration names it as the macro's
+model, so the RTL and the gate-level simulations use the same one.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, tap cells and scan flops included and
+fill excluded, over the core area less the macros and their halos, measured on
+the placed design. A partition is sized for 54% at a width-to-height ratio of
+1.2:1, wider than tall because the pipeline runs from west to east.
+
+==========================  ==================================================  ============
+Item                        Derivation                                          Value
+==========================  ==================================================  ============
+Macro area                  4 x 16.72 x 84 + 2 x 8.36 x 42 + 4 x 8.36 x 33.6    7,440 um2
+Cells after synthesis       estimate for 24,000 instances                       3,500 um2
+Placed cells                3,500 x 1.12 (scan) x 1.15 (repair, clock tree)     4,500 um2
+Free area                   4,500 / 0.54                                        8,330 um2
+Halos                       about 1 um round each macro                         1,300 um2
+Core area                   7,440 + 8,330 + 1,300                               17,100 um2
+Outline                     height (17,100 / 1.2)^0.5, width 1.2 x height       143 x 120 um
+==========================  ==================================================  ============
+
+The first synthesis replaces these estimates, and the outline of both levels is
+fixed at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The four slot-store banks (16.72 x 84 um, every pin on one long edge on M4)
+stand along the south edge in the east, flush with the core edge, as two pairs.
+The left bank of each pair is mirrored so that the pins of both face a shared
+channel of about 12 um. The row is then 4 x 16.72 + 2 x 12 = 91 um wide and
+leaves 52 um in the west. Rows shorter than 14 um beside a macro get no tap
+cells, so a channel that is to hold cells (the hold buffers at the macro inputs)
+is widened to 14 um, which makes the row 95 um wide. Kept empty instead, the two
+channels (2 x 12 x 84 = 2,016 um2) count with the halos and the core grows to
+about 19,100 um2. The first floorplan run decides which.
+
+The six small macros stand two high in the north-west in three columns. The two
+calendar pages (8.36 x 42 um) top the first two columns, each over a context
+macro (8.36 x 33.6 um), and the third column holds the other two context
+macros. The columns take 3 x 8.36 = 25.1 um before their pin channels. The
+small macros reach down to 120 - 75.6 = 44.4 um and the banks up to 84 um, so
+the two groups share height, and the small macros with their channels must fit
+in the 52 um west of the bank row. The logic band runs from west to east between
+and above the macros, about 36 um tall over the banks and 44 um under the small
+macros.
+
+=====  ==============================================================  =====  =====
+Edge   Pins                                                            Layer  Count
+=====  ==============================================================  =====  =====
+West   ``line_data``, ``line_valid``, ``line_sof``                     M4     130
+East   ``word_*``, ``grant_*``, ``locked``                             M4     163
+North  ``ring_in_*``, ``ring_out_*``, in a gap east of the small       M5     20
+       macros
+South  clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,        M5     38
+       ``scan_out``, west of the bank row
+=====  ==============================================================  =====  =====
+
+At one pin every four M4 tracks (0.192 um), the 163 east pins take 31 um of the
+120 um edge.
+
+Top
+~~~
+
+The top stacks the partitions on its west side from north to south in port
+order, port 0 at the north, with channels of at most 12 um, so the stack is
+4 x 120 + 3 x 12 = 516 um tall. A narrow column west of the stack holds the line
+port buffers, and each port's line pins stand on the west edge at its
+partition's height. East of the stack a column holds the merge slices, each at
+its port's height, and the two pacer macros (20.33 x 166.6 um) side by side
+between the slices of ports 1 and 2. Centred on the channel between those two
+ports, the pacer pair leaves about 43 um beside it for each of their slices,
+enough for a link's 139 pins at 0.192 um (27 um). The grant buses run west from
+the pacer to the east edge of each partition, about 300 um at most. The client
+link pins stand on the east edge at their slice's height, the ring pins on the
+north edge, and the clocks, resets and scan pins on the south edge.
+
+The partitions (143 um), a channel (12 um) and the pacer pair (40.7 um) take
+196 um of the width, and the line buffer column and the east pins take the rest.
+Above and below the 516 um stack, the ring pins and the clock and scan pins need
+about 12 um each. The top is then about 220 x 540 um.
+
+Power grid and IR drop
+----------------------
+
+The partition routes signals and supplies on M1 to M5. Its grid has M1 rails and
+straps up to M5, the M5 straps cross the macros' supply pins (M4 stripes across
+each macro), and the partition's supply pins are on M5. The top routes signals
+up to M7 and uses M8 and M9 for power only. Its grid is fed at bump sites on M9
+and joins the M5 pins of every partition and the pacer macros.
+
+The specification allows a static drop of 2.5% per rail. A cell in a partition
+sees the top's drop at the partition's pins plus the partition's own drop from
+those pins, so the two levels share the limit. At the typical supply of 0.7 V
+the split is as follows.
+
+=========  =====  =======  ==========================================
+Level      Share  Drop     SRAM power carried
+=========  =====  =======  ==========================================
+Partition  0.5%   3.5 mV   4 x 6 + 4 x 3 + 2 x 2 = 40 mW
+Top        2.0%   14 mV    4 x 40 + 2 x 4 = 168 mW (240 mA)
+Both       2.5%   17.5 mV
+=========  =====  =======  ==========================================
+
+The top takes the larger share because its grid carries the current of the whole
+design, all 168 mW of SRAM power and the logic besides, sideways from the bumps
+over M8 and M9 to every partition. The SRAMs alone make 1.4 W/mm2 over the
+220 x 540 um outline. Inside a partition the current only has to go down from
+the M5 straps to the rails and macros below them, so its own drop is small. The
+bump pitch is chosen so that the top meets its share.
+
+The SRAM power figures are the specification's estimates per macro: 6 mW for
+``fakeram_256x128``, 3 mW for ``fakeregfile_128x64``, 2 mW for
+``fakeram7_256x32`` and 4 mW for ``fakeram7_2048x39``. Every drop figure that
+rests on them, at either level, is an estimate.
+
+Port budgets
+------------
+
+A budget is the part of the clock period spent outside the level, counted from
+the mean clock arrival at the registers. Every port sees a
+``BUFx4_ASAP7_75t_R`` as its driver and 10 fF as its load. Timing is judged at the SS corner
+(0.63 V, 100 C) with 5% OCV on cells and nets, 35 ps of setup and 8 ps of hold
+uncertainty, and hold also at FF. The SRAM views are typical only, so the macros
+get a 10% derate on top, and their 218 ps clock-to-output counts as 240 ps.
+
+==========================================  =====  ======  ==========================
+Top port                                    Dir    Budget  Reason
+==========================================  =====  ======  ==========================
+``line<p>_*``                               in     460 ps  The deframer abuts the
+                                                           west edge.
+``client<p>_data``, ``_id``, ``_valid``     out    570 ps  The mappers sit across
+                                                           the spine.
+``client<p>_ready``                         in     570 ps  From the same mappers.
+``ring_in_*``                               in     4.5 ns  Ring clock of 10 ns.
+``ring_out_*``                              out    4.5 ns  Ring clock of 10 ns.
+every port in shift                         both   4.5 ns  Shift clock of 10 ns.
+==========================================  =====  ======  ==========================
+
+A partition's budgets are the top's share of each path into or out of it, so a
+partition that closes alone also closes inside the top. Every partition port is
+a flop at its pin, and the partition keeps only what one flop and a short wire
+need.
+
+=======================  =====  ======  ==================================================
+Partition port           Dir    Budget  Derivation
+=======================  =====  ======  ==================================================
+``line_*``               in     600 ps  The top's 460 ps plus at most 140 ps of top wiring
+                                        and buffers to the west pins. The pin register
+                                        keeps 1,144.8 - 600 - 35 = 510 ps.
+``grant_*``              in     700 ps  The pacer's flops are up to about 300 um away at
+                                        the top. The pin register keeps
+                                        1,144.8 - 700 - 35 = 410 ps.
+``word_*``, ``locked``   out    700 ps  The merge's input registers are about 150 um
+                                        away, and ``locked`` goes as far as the pacer.
+                                        The pin flops keep 410 ps.
+``ring_*``               both   4.5 ns  As at the top, at 10 ns. Each end of a hop keeps
+                                        10 - 4.5 = 5.5 ns, 11 ns together for a 10 ns hop,
+                                        which is safe only because both ends are flops at
+                                        the pins.
+every port in shift      both   4.5 ns  Shift clock of 10 ns.
+=======================  =====  ======  ==================================================
+
+Modes and scan
+--------------
+
+The design has two modes. In ``func``, ``core_clk`` runs at 1.1448 ns and
+``ring_clk`` at 10 ns, with ``scan_en`` and ``test_mode`` low. In ``shift``,
+both clocks run at 10 ns (100 MHz) and ``scan_en`` is high.
+
+Scan is full. Each chain holds flops of one clock domain only, either
+``core_clk`` with its gated branches or ``ring_clk``, so no chain crosses
+between the two clocks. A chain holds at most 400 flops, so a load takes 400
+shift cycles, 4 us at 100 MHz. A partition has 16 scan inputs and 16 outputs,
+which carry up to 16 x 400 = 6,400 flops. The top has 80 of each, sixteen for
+every partition and sixteen for its own logic. The chains are stitched after
+synthesis, and the first synthesis gives the flop counts. A level with more than
+6,400 flops would need more scan ports.
+
+Every clock gate is an ``ICGx*`` cell whose test enable is ``scan_en`` or
+``test_mode``. The gates are therefore open while the chains shift, and
+``test_mode`` keeps them open between shifts as well.

@@ -1,0 +1,173 @@
+Musi-FGDMX design review
+========================
+
+We had the plan reviewed once, before any design work, by reviewers who had no
+part in writing it and were given only the requirements and the plan. Each of
+them hunted one kind of failure across the whole design. One took ordinary
+operation, one the limits (errors, resets and mode changes), and one the
+budgets of area, pins, timing and power. They worked concrete cases through the
+plan step by step, recomputed its budgets, and reported only faults for which
+they could show a failing case. The plan was then changed as listed below.
+Later work that changes the architecture is reviewed the same way.
+
+The last column names the testbench run (``+test=<name>``) or the layout run
+that shows each fix. Items marked *to be shown* need a layout or netlist run
+that has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - With each slot tied to one bank and a two-entry write buffer, nine
+       clients on slots 100 to 108 whose residues lie in slots 202 to 234
+       send nine residue reads in a row to one bank. The writes waiting for
+       that bank overflow the buffer and a leftover is lost, at any bank
+       count.
+     - serious
+     - Banks work in pairs. A slot owns a row in one pair and writes into the
+       bank of that pair that the same cycle's residue read leaves free, and
+       the context records the bank. There is no write buffer, and
+       ``SLOT_BANKS`` takes even values from 4 to 8.
+     - ``+test=hotspot`` (that calendar, and one whose residue reads all hit
+       one bank for a whole multiframe), ``+test=workload``,
+       ``+test=random``
+   * - 2
+     - The context is read at c4 and written back at c9, but forwarding
+       covered only back-to-back slots. A client on every second slot reads
+       U and its residue before the slot ahead has written them, so some
+       bytes are sent twice and others lost.
+     - serious
+     - Every slot compares its client with the stages c5 to c9 and takes the
+       youngest match, for the context and the residue word. The match among
+       the older stages is chosen a cycle early, so only distance one stays
+       in the single-cycle loop.
+     - ``+test=distance`` (one client at every slot distance from 1 to 6),
+       ``+test=random``. Placed timing of the distance-one loop at SS is
+       *to be shown*.
+   * - 3
+     - A client with grants and no slots (enabled in the pacer before the
+       page switch that gives it slots, removed from the page but left in the
+       pacer, or behind a line that stops while the aligner stays locked)
+       keeps gaining credit. At 3,000 words a visit the signed 14-bit
+       difference G - U passes 8,192 within three visits and reads as no
+       credit.
+     - serious
+     - G - U is read as unsigned and clamped to 4,096 at every slot. The pacer
+       grants nothing to a port out of lock, and the aligner drops lock after
+       two row times without an overhead word. The software order and the
+       remaining loss are stated in the specification (Credit rule).
+     - ``+test=errors`` (a client enabled in the pacer several rounds before
+       its slots), ``+test=lock`` (a line that stops and restarts),
+       ``+test=page_switch`` (a client removed from the page)
+   * - 4
+     - The idle clock gates lock out the configuration that would open them.
+       The first pacer enable waits for a visit that never comes, the first
+       standby-page write never completes, a gate that closes with words in
+       flight leaves ``word_valid`` high, and a gate enable that is unknown
+       at power-up keeps the flops behind it unknown through reset.
+     - serious
+     - Each gate is held open during reset and the sweep, while a ring
+       request for its logic waits, and until its pipeline has drained. The
+       enabled counts are flops that the sweep zeroes. The ring nodes, the
+       calendar write path and the grant write path stay on the ungated
+       clock.
+     - ``+test=idle`` (the first client provisioned from idle, the last one
+       removed in mid-traffic, then provisioned again). The four-state
+       simulation in which no control output is unknown after reset is
+       *to be shown*.
+   * - 5
+     - With one client on every slot, a ring write to that client's context
+       can only use the gap of an overhead word, and the four or five slots of
+       that client already in flight write the old context back after it.
+     - serious
+     - A software context write enters the pipeline at c4 in a cycle without
+       a payload word, so forwarding hands the written lane to every younger
+       slot.
+     - ``+test=distance`` (a ring write to a busy client's context in
+       mid-traffic, checked on every later slot)
+   * - 6
+     - A core reset during a pending pacer write returns the toggles to equal
+       and the ring reports the write done. A ring reset during a pending
+       write lets the next request be reported done without being carried
+       out.
+     - serious
+     - Each side of the handshake also receives the other domain's
+       synchronized reset, so either reset clears the request, the
+       acknowledge and the held data together. The node answers busy until
+       both sides are out of reset and idle.
+     - ``+test=core_reset``, ``+test=ring_reset`` (each reset alone in
+       mid-traffic with a request pending, then a ring access and a line word
+       in the first cycle after the reset ends)
+   * - 7
+     - A client removed at one page switch and added back later reads a
+       residue row that other clients have since overwritten, and sends their
+       bytes.
+     - serious
+     - The context keeps a 27-bit stamp of the slot that wrote the residue. A
+       residue older than the row's reuse distance is dropped and counted in
+       ``STALE_RESIDUES``.
+     - ``+test=page_switch`` (a client removed, several multiframes run, and
+       the client added back)
+   * - 8
+     - In the first outline the four banks (66.9 um together) filled the
+       67 um east half with no room for their pin channels, and they could not
+       stand under the north row of small macros because 84 + 42 um is more
+       than the 111 um height.
+     - serious
+     - The six small macros stand two high in the north-west. The banks stand
+       along the south edge as two pairs whose pins face a shared channel,
+       about 91 um in all.
+     - Floorplan run with the layout picture, and the project's floorplan
+       check (keep-outs, pin sides, macro orientation), *to be shown*
+   * - 9
+     - Sizing the core from the synthesized area misses 54% once scan (12%)
+       and repair and the clock tree (8 to 24%) are added. That gives 60% at
+       placement and more after routing.
+     - serious
+     - Utilization is defined on the placed design with the scan flops in,
+       and the outline is sized from the expected placed area (about
+       143 x 120 um). It is fixed at RTL freeze from measured figures.
+     - Placement runs of both levels, with utilization reported by the
+       project's floorplan check, *to be shown*
+   * - 10
+     - The first split of the 2.5% drop gave the top 1.5%, though the top
+       carries all 168 mW of SRAM power (1.4 W/mm2 before any logic). The
+       sign-off tool's notes on closing ASAP7 designs give 1.3% to 2.7% of
+       drop at 1.6 W/mm2 with bumps 50 um apart, and about 0.2% inside a
+       block.
+     - serious
+     - The limit is shared as 0.5% inside a partition and 2.0% at the top,
+       and the bump pitch is chosen to meet the top's share.
+     - ``signoff run`` ir at both levels with the specification's SRAM power,
+       figures marked as estimates, *to be shown*
+   * - 11
+     - A mapper that holds ``client<p>_ready`` low for longer than the merge
+       FIFO covers loses words whose credit was already spent.
+     - minor
+     - The specification states the longest ``ready``-low time (8 cycles
+       from an empty slice at any line load), the FIFO holds eight words to
+       match, and drops are counted in ``DROP<p>``.
+     - ``+test=backpressure`` (at the limit with no loss, and beyond it with
+       a counted loss and the remaining words correct and in order)
+   * - 12
+     - ``fakeram7_256x32`` has no write mask, so writing one 16-bit calendar
+       entry overwrites its partner in the same word.
+     - minor
+     - A single-entry write to the standby page reads the word, merges the
+       entry and writes the word back.
+     - ``+test=page_switch`` (single entries written and the page read back)
+   * - 13
+     - The platform's model of ``fakeregfile_128x64`` has ports that differ
+       from its LEF and ORs writes together, so the two-port context scheme
+       cannot be simulated on it.
+     - minor
+     - The project keeps its own two-port model with the LEF's pins, named as
+       the macro's model in the sign-off configuration.
+     - Every testbench run (``signoff run --only design,bench``). Gate
+       simulation with that model is *to be shown*.
