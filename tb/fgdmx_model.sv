@@ -1,0 +1,517 @@
+// Reference model of one Musi-FGDMX line port, used by the testbench as its scoreboard
+
+package fgdmx_model;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SLOTS = 512;
+  localparam int CLIENTS = 512;
+  localparam int ROW_WORDS = 239;
+  localparam int LOCK_MISSES = 5;
+  localparam int QUIET_LIMIT = 510;
+  localparam int CREDIT_CAP = 4096;
+
+  // a residue older than this many slots is stale (four banks)
+  localparam int STALE_AGE = 512;
+
+  localparam int CREDIT_FIXED = 0;
+  localparam int CREDIT_AMPLE = 1;
+
+  int unsigned failures = 0;
+
+  function automatic void bench_fail(string message);
+    failures++;
+    $display("BENCH FAIL %s", message);
+    $error("%s", message);
+  endfunction
+
+  // CRC-8, polynomial 0x07, over byte 0 and bytes 2 to 15
+  bit [7:0] crc_table [256];
+  bit       crc_ready = 1'b0;
+
+  function automatic bit [7:0] crc8(bit [127:0] word);
+    bit [7:0] crc;
+    if (!crc_ready) begin
+      for (int i = 0; i < 256; i++) begin
+        crc = 8'(i);
+        for (int b = 0; b < 8; b++)
+          crc = crc[7] ? {crc[6:0], 1'b0} ^ 8'h07 : {crc[6:0], 1'b0};
+        crc_table[i] = crc;
+      end
+      crc_ready = 1'b1;
+    end
+    crc = crc_table[word[127:120]];
+    for (int b = 2; b < 16; b++)
+      crc = crc_table[crc ^ word[127 - 8 * b -: 8]];
+    return crc;
+  endfunction
+
+  function automatic bit [7:0] word_byte(bit [127:0] word, int index);
+    return word[127 - 8 * index -: 8];
+  endfunction
+
+  function automatic bit [15:0] make_entry(int client, bit enable, int nominal);
+    bit [15:0] entry;
+    entry = '0;
+    entry[8:0] = client[8:0];
+    entry[9] = enable;
+    entry[13:10] = nominal[3:0];
+    return entry;
+  endfunction
+
+  typedef struct {
+    bit [8:0]   client;
+    bit [127:0] data;
+    realtime    line_time;
+    longint     offset;
+    bit         tentative;
+  } client_word_t;
+
+  typedef struct {
+    bit [8:0] client;
+    longint   first;
+    longint   last;
+  } byte_span_t;
+
+  class port_model;
+    int port;
+
+    // multiframe aligner
+    bit        started;
+    bit        locked;
+    int        slot_next;
+    int        misses;
+    int        quiet;
+    int        row_position;
+    bit [26:0] sequence_number;
+
+    // calendar
+    bit [15:0] page [2][SLOTS];
+    int        active;
+    bit        switch_pending;
+
+    // client contexts
+    bit [13:0] used [CLIENTS];
+    bit [13:0] granted [CLIENTS];
+    int        credit_mode [CLIENTS];
+    int        residue_count [CLIENTS];
+    bit [7:0]  residue [CLIENTS][16];
+    bit [26:0] stamp [CLIENTS];
+    longint    stream_in [CLIENTS];
+    longint    delivered_end [CLIENTS];
+
+    // lane 0 write whose place among the slots is found from the link
+    bit        float_on;
+    int        float_client;
+    bit [13:0] float_value;
+    realtime   float_sent;
+    realtime   float_answered;
+    int        float_placed;
+
+    // counters
+    longint discarded;
+    longint crc_errors;
+    longint count_errors;
+    longint credit_drops;
+    longint stale_residues;
+    longint words_out;
+    longint lock_losses;
+    longint merge_drops;
+
+    // link
+    client_word_t expected [$];
+    bit           lossy;
+
+    // throughput window
+    bit           window_on;
+    byte_span_t   window_spans [$];
+    byte_span_t   lost_spans [CLIENTS][$];
+
+    function new(int port_number);
+      port = port_number;
+      lossy = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      started = 0;
+      locked = 0;
+      slot_next = -1;
+      misses = 0;
+      quiet = 0;
+      row_position = 0;
+      sequence_number = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        page[0][s] = '0;
+        page[1][s] = '0;
+      end
+      active = 0;
+      switch_pending = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        used[c] = '0;
+        granted[c] = '0;
+        credit_mode[c] = CREDIT_FIXED;
+        residue_count[c] = 0;
+        stamp[c] = '0;
+        stream_in[c] = 0;
+        delivered_end[c] = 0;
+      end
+      float_on = 0;
+      float_client = 0;
+      float_value = '0;
+      float_sent = 0;
+      float_answered = 0;
+      float_placed = 0;
+      discarded = 0;
+      crc_errors = 0;
+      count_errors = 0;
+      credit_drops = 0;
+      stale_residues = 0;
+      words_out = 0;
+      lock_losses = 0;
+      merge_drops = 0;
+      expected.delete();
+      window_on = 0;
+      window_spans.delete();
+      for (int c = 0; c < CLIENTS; c++)
+        lost_spans[c].delete();
+    endfunction
+
+    function int standby();
+      return active ^ 1;
+    endfunction
+
+    function int enabled_entries();
+      int count;
+      count = 0;
+      for (int s = 0; s < SLOTS; s++)
+        if (page[active][s][9])
+          count++;
+      return count;
+    endfunction
+
+    // entry that the next payload word with slot number s will use
+    function bit [15:0] entry_ahead(int s);
+      int use_page;
+      use_page = active;
+      if (s == 0 && switch_pending && locked)
+        use_page = active ^ 1;
+      return page[use_page][s];
+    endfunction
+
+    // one core cycle of the line, valid or not
+    function void cycle(bit valid, bit sof, bit [127:0] data, realtime now);
+      if (locked) begin
+        quiet++;
+        if (quiet >= QUIET_LIMIT) begin
+          locked = 0;
+          misses = 0;
+          lock_losses++;
+        end
+      end
+      if (!valid)
+        return;
+      if (sof) begin
+        started = 1;
+        row_position = 0;
+      end
+      if (!started)
+        return;
+      if (row_position == 0)
+        overhead(data);
+      else
+        payload(data, now);
+      row_position = (row_position == ROW_WORDS - 1) ? 0 : row_position + 1;
+    endfunction
+
+    function void overhead(bit [127:0] data);
+      int carried;
+      carried = {data[8], data[7:0]};
+      quiet = 0;
+      if (!locked) begin
+        if (slot_next == carried) begin
+          locked = 1;
+          misses = 0;
+        end else begin
+          slot_next = carried;
+        end
+      end else if (slot_next == carried) begin
+        misses = 0;
+      end else begin
+        misses++;
+        if (misses >= LOCK_MISSES) begin
+          locked = 0;
+          misses = 0;
+          lock_losses++;
+          slot_next = carried;
+        end
+      end
+    endfunction
+
+    function void payload(bit [127:0] data, realtime now);
+      int s;
+      bit [26:0] k;
+      bit [15:0] entry;
+      s = slot_next;
+      slot_next = (slot_next + 1) % SLOTS;
+      if (!locked) begin
+        discarded++;
+        return;
+      end
+      k = sequence_number;
+      sequence_number = sequence_number + 1;
+      if (s == 0 && switch_pending) begin
+        active = active ^ 1;
+        switch_pending = 0;
+      end
+      entry = page[active][s];
+      if (entry[9])
+        slot(entry, data, k, now);
+    endfunction
+
+    function void slot(bit [15:0] entry, bit [127:0] data, bit [26:0] k, realtime now);
+      int c;
+      int nominal;
+      int n;
+      int have;
+      bit good_crc;
+      bit legal;
+      bit [7:0] hand [32];
+      bit [26:0] age;
+      bit [13:0] credit;
+      bit ample;
+      client_word_t word;
+
+      c = entry[8:0];
+      nominal = entry[13:10];
+      n = word_byte(data, 0);
+      good_crc = crc8(data) == word_byte(data, 1);
+      legal = n <= 14 && n + 1 >= nominal && n <= nominal + 1;
+      if (!good_crc)
+        crc_errors++;
+      else if (!legal)
+        count_errors++;
+
+      // stale residue
+      have = residue_count[c];
+      age = k - stamp[c];
+      if (have != 0 && age > STALE_AGE) begin
+        stale_residues++;
+        lost_spans[c].push_back('{client: c[8:0], first: stream_in[c] - have, last: stream_in[c]});
+        have = 0;
+      end
+
+      // credit and clamp
+      ample = credit_mode[c] == CREDIT_AMPLE;
+      credit = granted[c] - used[c];
+      if (!ample && credit > CREDIT_CAP) begin
+        used[c] = granted[c] - CREDIT_CAP;
+        credit = CREDIT_CAP;
+      end
+
+      // bytes in hand
+      for (int i = 0; i < have; i++)
+        hand[i] = residue[c][i];
+      if (good_crc && legal) begin
+        for (int i = 0; i < n; i++)
+          hand[have + i] = word_byte(data, 2 + i);
+        if (window_on)
+          window_spans.push_back('{client: c[8:0], first: stream_in[c], last: stream_in[c] + n});
+        stream_in[c] += n;
+        have += n;
+      end
+
+      // client word
+      if (have >= 16) begin
+        word.client = c[8:0];
+        for (int i = 0; i < 16; i++)
+          word.data[127 - 8 * i -: 8] = hand[i];
+        word.line_time = now;
+        word.offset = stream_in[c] - have;
+        word.tentative = 0;
+        if (float_on && c == float_client && now > float_sent) begin
+          if (credit != 0 || ample)
+            bench_fail($sformatf("model: port %0d client %0d has credit while its lane 0 write is placed", port, c));
+          word.tentative = 1;
+          expected.push_back(word);
+        end else if (ample || credit != 0) begin
+          used[c] = used[c] + 1;
+          words_out++;
+          expected.push_back(word);
+        end else begin
+          credit_drops++;
+        end
+        for (int i = 16; i < have; i++)
+          hand[i - 16] = hand[i];
+        have -= 16;
+      end
+
+      residue_count[c] = have;
+      for (int i = 0; i < have; i++)
+        residue[c][i] = hand[i];
+      stamp[c] = k;
+    endfunction
+
+    // software writes, made while the client has no slot in flight
+    function void write_lane(int c, int lane, bit [15:0] value);
+      case (lane)
+        0: used[c] = value[13:0];
+        1: begin
+          if (value[3:0] != 0 && value[3:0] != residue_count[c])
+            bench_fail("model: a lane 1 write may only clear or keep the residue count");
+          residue_count[c] = value[3:0];
+          stamp[c][10:0] = value[15:5];
+        end
+        2: stamp[c][26:11] = value;
+        default: bench_fail("model: lane 3 is read-only");
+      endcase
+    endfunction
+
+    function bit [15:0] lane_value(int c, int lane);
+      case (lane)
+        0: return {2'b00, used[c]};
+        1: return {stamp[c][10:0], 1'b0, residue_count[c][3:0]};
+        2: return stamp[c][26:11];
+        default: return {2'b00, granted[c]};
+      endcase
+    endfunction
+
+    function void begin_float(int c, bit [13:0] value, realtime sent);
+      float_on = 1;
+      float_client = c;
+      float_value = value;
+      float_sent = sent;
+      float_answered = 0;
+      float_placed = 0;
+    endfunction
+
+    // the first word of the floating client seen on the link places the write
+    function void place_float(int index, realtime now);
+      bit [13:0] credit;
+      int keep [$];
+      float_placed = 1;
+      float_on = 0;
+      used[float_client] = float_value;
+      if (expected[index].line_time <= float_sent)
+        bench_fail($sformatf("port %0d: lane 0 write of client %0d took effect before it was sent",
+                             port, float_client));
+      if (float_answered != 0 && expected[index].line_time > float_answered + 200.0)
+        bench_fail($sformatf("port %0d: lane 0 write of client %0d took effect after its response",
+                             port, float_client));
+      for (int i = index; i < expected.size(); i++) begin
+        if (!expected[i].tentative)
+          continue;
+        credit = granted[float_client] - used[float_client];
+        if (credit != 0) begin
+          expected[i].tentative = 0;
+          used[float_client] = used[float_client] + 1;
+          words_out++;
+        end else begin
+          credit_drops++;
+          keep.push_back(i);
+        end
+      end
+      for (int i = keep.size() - 1; i >= 0; i--)
+        expected.delete(keep[i]);
+    endfunction
+
+    function bit same_word(int index, bit [8:0] id, bit [127:0] data);
+      return expected[index].client == id && expected[index].data == data;
+    endfunction
+
+    function void deliver(int index);
+      int c;
+      c = expected[index].client;
+      delivered_end[c] = expected[index].offset + 16;
+      expected.delete(index);
+    endfunction
+
+    function void lose(int index);
+      int c;
+      c = expected[index].client;
+      merge_drops++;
+      lost_spans[c].push_back('{client: c[8:0], first: expected[index].offset, last: expected[index].offset + 16});
+      expected.delete(index);
+    endfunction
+
+    function string word_text(bit [8:0] id, bit [127:0] data);
+      return $sformatf("client %0d data %032h", id, data);
+    endfunction
+
+    // a word taken on the link
+    function void receive(bit [8:0] id, bit [127:0] data, realtime now);
+      while (expected.size() != 0 && expected[0].tentative) begin
+        if (same_word(0, id, data)) begin
+          place_float(0, now);
+          deliver(0);
+          return;
+        end
+        credit_drops++;
+        expected.delete(0);
+      end
+      if (expected.size() == 0) begin
+        bench_fail($sformatf("link %0d: unexpected word, %s", port, word_text(id, data)));
+        return;
+      end
+      if (same_word(0, id, data)) begin
+        deliver(0);
+        return;
+      end
+      if (lossy) begin
+        for (int i = 1; i < expected.size() && i < 64; i++) begin
+          if (same_word(i, id, data)) begin
+            for (int j = 0; j < i; j++)
+              lose(0);
+            deliver(0);
+            return;
+          end
+        end
+      end
+      bench_fail($sformatf("link %0d: expected %s, got %s", port,
+                           word_text(expected[0].client, expected[0].data), word_text(id, data)));
+    endfunction
+
+    // words whose slots went in long ago must have come out
+    function void check_overdue(realtime now, realtime limit);
+      while (expected.size() != 0 && now - expected[0].line_time > limit) begin
+        if (expected[0].tentative) begin
+          if (float_answered != 0 && expected[0].line_time > float_answered + 200.0)
+            bench_fail($sformatf("port %0d: lane 0 write of client %0d was undone or lost",
+                                 port, expected[0].client));
+          credit_drops++;
+          expected.delete(0);
+        end else if (lossy) begin
+          lose(0);
+        end else begin
+          bench_fail($sformatf("link %0d: word not delivered within %0.0f ns, %s", port, limit,
+                               word_text(expected[0].client, expected[0].data)));
+          expected.delete(0);
+        end
+      end
+    endfunction
+
+    // words lost at a core reset
+    function void flush();
+      expected.delete();
+    endfunction
+
+    // payload slots of the window whose bytes all reached the link
+    function longint window_delivered();
+      longint count;
+      bit ok;
+      int c;
+      count = 0;
+      foreach (window_spans[i]) begin
+        c = window_spans[i].client;
+        ok = window_spans[i].last <= delivered_end[c];
+        foreach (lost_spans[c][j])
+          if (lost_spans[c][j].first < window_spans[i].last && window_spans[i].first < lost_spans[c][j].last)
+            ok = 0;
+        if (ok)
+          count++;
+      end
+      return count;
+    endfunction
+  endclass
+
+endpackage
