@@ -34,7 +34,7 @@ that has not been made yet.
        bank of that pair that the same cycle's residue read leaves free, and
        the context records the bank. There is no write buffer, and
        ``SLOT_BANKS`` takes even values from 4 to 8.
-     - ``+test=hotspot`` (that calendar, and one whose residue reads all hit
+     - ``+test=calendars`` (that calendar, and one whose residue reads all hit
        one bank for a whole multiframe), ``+test=workload``,
        ``+test=random``
    * - 2
@@ -47,7 +47,7 @@ that has not been made yet.
        youngest match, for the context and the residue word. The match among
        the older stages is chosen a cycle early, so only distance one stays
        in the single-cycle loop.
-     - ``+test=distance`` (one client at every slot distance from 1 to 6),
+     - ``+test=calendars`` (one client at every slot distance from 1 to 6),
        ``+test=random``. Placed timing of the distance-one loop at SS is
        *to be shown*.
    * - 3
@@ -62,9 +62,9 @@ that has not been made yet.
        grants nothing to a port out of lock, and the aligner drops lock after
        two row times without an overhead word. The software order and the
        remaining loss are stated in the specification (Credit rule).
-     - ``+test=errors`` (a client enabled in the pacer several rounds before
+     - ``+test=credit`` (a client enabled in the pacer several rounds before
        its slots), ``+test=lock`` (a line that stops and restarts),
-       ``+test=page_switch`` (a client removed from the page)
+       ``+test=pages`` (a client removed from the page)
    * - 4
      - The idle clock gates lock out the configuration that would open them.
        The first pacer enable waits for a visit that never comes, the first
@@ -89,7 +89,7 @@ that has not been made yet.
      - A software context write enters the pipeline at c4 in a cycle without
        a payload word, so forwarding hands the written lane to every younger
        slot.
-     - ``+test=distance`` (a ring write to a busy client's context in
+     - ``+test=credit`` (a ring write to a busy client's context in
        mid-traffic, checked on every later slot)
    * - 6
      - A core reset during a pending pacer write returns the toggles to equal
@@ -112,7 +112,7 @@ that has not been made yet.
      - The context keeps a 27-bit stamp of the slot that wrote the residue. A
        residue older than the row's reuse distance is dropped and counted in
        ``STALE_RESIDUES``.
-     - ``+test=page_switch`` (a client removed, several multiframes run, and
+     - ``+test=pages`` (a client removed, several multiframes run, and
        the client added back)
    * - 8
      - In the first outline the four banks (66.9 um together) filled the
@@ -161,7 +161,7 @@ that has not been made yet.
      - minor
      - A single-entry write to the standby page reads the word, merges the
        entry and writes the word back.
-     - ``+test=page_switch`` (single entries written and the page read back)
+     - ``+test=pages`` (single entries written and the page read back)
    * - 13
      - The platform's model of ``fakeregfile_128x64`` has ports that differ
        from its LEF and ORs writes together, so the two-port context scheme

@@ -1,0 +1,19 @@
+// Simulation model of the ASAP7 integrated clock gate, for the project's own runs
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

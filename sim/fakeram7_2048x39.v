@@ -1,0 +1,21 @@
+// Simulation model of the fakeram7_2048x39 macro, for the project's own runs
+module fakeram7_2048x39 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output reg [38:0] rd_out;
+  input      [10:0] addr_in;
+  input             we_in;
+  input      [38:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [38:0] mem [0:2047];
+
+  // read data is the old word on a write, and holds until the next access
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
