@@ -179,7 +179,13 @@ a write, the written value. A node has at most one core request outstanding. A
 request that reaches it while one is outstanding, or while its core domain is in
 reset or in the sweep, is answered in place with status busy and its data
 unchanged. A node delays packets by a fixed number of cycles and keeps their
-order, apart from a response that it inserts.
+order, apart from a response that it inserts. A response is sent only when no
+received packet is waiting, so in an unbroken stream it waits for the first
+gap, and the packets behind it are then 8 cycles late until the stream has a
+gap of its own. A packet whose ``valid`` falls before its eighth byte is
+dropped. The data of an error response is not defined, and responses carry no
+node number, so a ring master that keeps two requests in flight tells their
+responses apart by address or data.
 
 Registers
 ---------
@@ -259,7 +265,11 @@ lane 3      13:0     granted total G
 ==========  =======  ======================================================
 
 The calendar registers reach the standby page only. The active page is never
-read or written by software.
+read or written by software. A page switch takes effect at the first payload
+word with slot number 0 that the calendar reads after the ``CONTROL`` write has
+been carried out. ``PACER_FILL`` writes every context whether its port is
+locked or not, and answers after the last context of the round has been
+written.
 
 Resets
 ------
@@ -268,12 +278,19 @@ Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Call edge 1 the first rising edge of the
 clock at which the reset input is high.
 
+After a core reset the aligner has no slot number of its own. The first
+overhead word loads it, so the earliest lock is at the second row. Words before
+the first ``sof`` are ignored and are not counted in ``DISCARDED``. The
+sequence number k starts at 0, and every slot of an enabled entry, good or
+bad, writes its context back with its own stamp.
+
 ``core_rst_n`` alone clears every core-domain register of the level, then runs a
 sweep of 2,048 cycles that zeroes both calendar pages, the contexts and the
 pacer contexts. The first line word taken is the one sampled at edge 2,051 of
 ``core_clk``. Until then line words are ignored, ``word_valid`` and
 ``client<p>_valid`` stay low, no grant is sent, and requests for core registers
-are answered busy. A core request that is outstanding when the core reset is
+are answered busy. A request whose first byte arrives after the sweep has ended
+is served normally. A core request that is outstanding when the core reset is
 asserted is answered with status aborted. Core reset removes every client, so
 after it the ports deliver nothing until clients are provisioned again. The
 ring, and requests for ``ID``, keep working through a core reset.
