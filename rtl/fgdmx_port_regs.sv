@@ -74,6 +74,8 @@ module fgdmx_port_regs (
     DECODE,
     CALENDAR,
     CONTEXT,
+    SWITCH_SET,
+    SWITCH_ARM,
     RELEASE
   } access_state_t;
 
@@ -165,7 +167,7 @@ module fgdmx_port_regs (
             end
           end
           CLASS_CONTROL: begin
-            finish = 1'b1;
+            finish = ~(access_write & access_wdata[0]);
             if (!access_write) begin
               finish_rdata = {31'd0, switch_pending};
             end
@@ -202,6 +204,9 @@ module fgdmx_port_regs (
           finish_rdata = {16'd0, ctx_resp_rdata};
         end
       end
+      SWITCH_ARM: begin
+        finish = 1'b1;
+      end
       default: begin
       end
     endcase
@@ -233,10 +238,20 @@ module fgdmx_port_regs (
           end else if (access_class == CLASS_CONTEXT || (access_class == CLASS_GRANTED && !access_write)) begin
             state <= CONTEXT;
             ctx_req_valid <= 1'b1;
+          end else if (access_class == CLASS_CONTROL && access_write && access_wdata[0]) begin
+            state <= SWITCH_SET;
+            switch_request <= 1'b1;
           end else begin
             state <= RELEASE;
-            switch_request <= access_class == CLASS_CONTROL && access_write && access_wdata[0];
           end
+        end
+        // The answer waits until the calendar has armed the switch, so every
+        // slot 0 read after it switches pages.
+        SWITCH_SET: begin
+          state <= SWITCH_ARM;
+        end
+        SWITCH_ARM: begin
+          state <= RELEASE;
         end
         CALENDAR: begin
           if (cal_response) begin
