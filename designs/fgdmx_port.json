@@ -50,7 +50,8 @@
       "+test=credit",
       "+test=backpressure",
       "+test=calendars",
-      "+test=random"
+      "+test=random",
+      "+test=contexts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,7 +46,8 @@
       "+test=credit",
       "+test=backpressure",
       "+test=calendars",
-      "+test=random"
+      "+test=random",
+      "+test=contexts"
     ]
   },
   "spec": "doc/spec.rst",

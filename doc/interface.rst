@@ -175,7 +175,7 @@ turned into a response as it passes. A request for a core-domain register is
 removed from the stream, carried out, and answered by a response packet that
 the node sends in the first gap after the request completes. The response keeps
 the request's hop count (0) and address, and its data is the read value or, for
-a write, the written value. A node has at most one core request outstanding. A
+a write, the data of the request. A node has at most one core request outstanding. A
 request that reaches it while one is outstanding, or while its core domain is in
 reset or in the sweep, is answered in place with status busy and its data
 unchanged. A node delays packets by a fixed number of cycles and keeps their

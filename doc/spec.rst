@@ -111,8 +111,12 @@ Software context writes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A software write to lane 0, 1 or 2 enters the slot pipeline in a cycle without
-a payload word and is ordered with the slots like a slot of its own. Slots
-behind it see the written lane, and slots ahead of it do not undo it.
+a slot of an enabled entry (an overhead word, an empty cycle or a payload word
+whose entry is disabled) and is ordered with the slots like a slot of its own.
+Slots behind it see the written lane, and slots ahead of it do not undo it.
+Reads of any lane travel the same way. Software should write lane 1 only with
+a residue count of 0. A non-zero count makes the client's next slot read the
+store row that the written stamp and bank point to, whatever it holds.
 
 Pacer
 -----

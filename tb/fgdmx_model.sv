@@ -99,6 +99,7 @@ package fgdmx_model;
     bit [26:0] stamp [CLIENTS];
     longint    stream_in [CLIENTS];
     longint    delivered_end [CLIENTS];
+    longint    slots_seen [CLIENTS];
 
     // lane 0 write whose place among the slots is found from the link
     bit        float_on;
@@ -117,6 +118,10 @@ package fgdmx_model;
     longint words_out;
     longint lock_losses;
     longint merge_drops;
+
+    // clamps by whether the same slot sent a word
+    longint clamps_sent;
+    longint clamps_held;
 
     // link
     client_word_t expected [$];
@@ -155,6 +160,7 @@ package fgdmx_model;
         stamp[c] = '0;
         stream_in[c] = 0;
         delivered_end[c] = 0;
+        slots_seen[c] = 0;
       end
       float_on = 0;
       float_client = 0;
@@ -170,6 +176,8 @@ package fgdmx_model;
       words_out = 0;
       lock_losses = 0;
       merge_drops = 0;
+      clamps_sent = 0;
+      clamps_held = 0;
       expected.delete();
       window_on = 0;
       window_spans.delete();
@@ -280,9 +288,11 @@ package fgdmx_model;
       bit [26:0] age;
       bit [13:0] credit;
       bit ample;
+      bit clamped;
       client_word_t word;
 
       c = entry[8:0];
+      slots_seen[c]++;
       nominal = entry[13:10];
       n = word_byte(data, 0);
       good_crc = crc8(data) == word_byte(data, 1);
@@ -304,7 +314,8 @@ package fgdmx_model;
       // credit and clamp
       ample = credit_mode[c] == CREDIT_AMPLE;
       credit = granted[c] - used[c];
-      if (!ample && credit > CREDIT_CAP) begin
+      clamped = !ample && credit > CREDIT_CAP;
+      if (clamped) begin
         used[c] = granted[c] - CREDIT_CAP;
         credit = CREDIT_CAP;
       end
@@ -319,6 +330,13 @@ package fgdmx_model;
           window_spans.push_back('{client: c[8:0], first: stream_in[c], last: stream_in[c] + n});
         stream_in[c] += n;
         have += n;
+      end
+
+      if (clamped) begin
+        if (have >= 16)
+          clamps_sent++;
+        else
+          clamps_held++;
       end
 
       // client word

@@ -77,6 +77,21 @@ package fgdmx_tb_bench;
   localparam int READY_BEYOND = 2;
   localparam int READY_RANDOM = 3;
 
+  // steps of the context test, each made between two slots of its client
+  localparam int STEP_CHECK = 0;
+  localparam int STEP_OVER = 1;
+  localparam int STEP_EMPTY = 2;
+  localparam int STEP_FEW = 3;
+  localparam int STEP_HIGH = 4;
+  localparam int STEP_STALE = 5;
+  localparam int STEP_FRESH = 6;
+  localparam int STEP_CLEAR = 7;
+
+  // residue in hand that a step waits for
+  localparam int HAND_ANY = 0;
+  localparam int HAND_SOME = 1;
+  localparam int HAND_NONE = 2;
+
   function automatic bit [63:0] mix64(bit [63:0] x);
     x = (x ^ (x >> 30)) * 64'hbf58476d1ce4e5b9;
     x = (x ^ (x >> 27)) * 64'h94d049bb133111eb;
@@ -184,6 +199,9 @@ package fgdmx_tb_bench;
     // clients whose contexts the audit reads
     int        watch [PORTS][$];
 
+    // lane 1 reads of a client with a residue, by bank
+    int        banks_seen [PORTS][2];
+
     // ring
     ring_request ring_backlog [$];
     ring_request ring_inflight [NODES];
@@ -248,6 +266,7 @@ package fgdmx_tb_bench;
         hold_data[p] = '0;
         hold_id[p] = '0;
         link_words[p] = 0;
+        banks_seen[p] = '{0, 0};
         for (int s = 0; s < SLOTS; s++)
           target[p][s] = '0;
       end
@@ -1230,6 +1249,10 @@ package fgdmx_tb_bench;
     // Full load: every slot of every port carries 14 bytes for its own client.
     task test_workload();
       localparam int WINDOW = 8192;
+      localparam int HELD_CLIENT = 5;
+      localparam int HELD_PHASE = 62;
+      localparam int HELD_DELAY = 546;
+      ring_request held;
       longint losses_before [PORTS];
       bit [31:0] value;
       real figure;
@@ -1280,6 +1303,37 @@ package fgdmx_tb_bench;
       end
       $display("FIGURE line_words_per_kcycle %0d", $rtoi(worst));
       final_audit();
+
+      // Every payload word is a slot, so a context write to partition 3 waits
+      // there for an overhead word. The write reaches the core side about 436
+      // cycles after it is posted, so posting it at row position 62 puts it
+      // there early in a row, and the core reset comes about 110 cycles later.
+      // The test passes with delays from about 420 to 650 cycles.
+      for (int p = 0; p < PORTS; p++)
+        gen_run[p] = 1'b1;
+      wait_locked(4'hf);
+      wait_core(300);
+      while (gen_position[3] != HELD_PHASE)
+        @(posedge vif.core_clk);
+      ring_post(4, OP_WRITE, REG_CONTEXT + 4 * HELD_CLIENT + 2, 32'h0000beef, held);
+      held.retry_busy = 1'b0;
+      wait_core(HELD_DELAY);
+      if (held.done)
+        bench_fail("workload: the partition 3 context write was answered before the core reset");
+      core_reset_assert();
+      ring_wait(held);
+      if (held.status != STATUS_ABORTED)
+        bench_fail($sformatf("workload: the partition 3 context write answered status %0d, expected aborted",
+                             held.status));
+      wait_ring(4);
+      core_reset_release(LINE_START);
+      wait_locked(4'hf);
+      wait_core(300);
+      ring_check(4, REG_CONTEXT + 4 * HELD_CLIENT + 2, 0, "workload: aborted context write left no trace");
+      ring_write(4, REG_CONTEXT + 4 * HELD_CLIENT + 1, 32'h0000a5a0);
+      ring_check(4, REG_CONTEXT + 4 * HELD_CLIENT + 1, 32'h0000a5a0, "workload: context write after the sweep");
+      ring_check(4, REG_CAL_WORD + 7, 0, "workload: calendar swept");
+      ring_check(4, REG_STATUS, partition_status(3), "workload: partition STATUS after the sweep");
     endtask
 
     // Idle ports, the first client from idle, the last one removed and back again.
@@ -1306,6 +1360,10 @@ package fgdmx_tb_bench;
       ring_expect_status(0, OP_WRITE, REG_ID, 32'h1234, STATUS_ERROR, "idle: write to top ID");
       ring_expect_status(0, OP_WRITE, REG_PACER_ENABLED, 32'h1, STATUS_ERROR, "idle: write to PACER_ENABLED");
       ring_expect_status(0, OP_READ, 16'h3000, 0, STATUS_ERROR, "idle: read of an unknown top address");
+      ring_expect_status(0, OP_WRITE, REG_PACER_STATE + 2 * 77, 32'h80123456, STATUS_ERROR,
+                         "idle: write to PACER_STATE");
+      ring_check(0, REG_PACER_CONFIG + 2 * 77, 0, "idle: PACER_CONFIG after a write to PACER_STATE");
+      ring_check(0, REG_PACER_STATE + 2 * 77, 0, "idle: PACER_STATE after a write to it");
       ring_expect_status(1, OP_WRITE, REG_DISCARDED, 32'h5, STATUS_ERROR, "idle: write to DISCARDED");
       ring_expect_status(2, OP_WRITE, REG_CONTEXT + 4 * 9 + 3, 32'h5, STATUS_ERROR, "idle: write to GRANTED");
       ring_expect_status(3, 3, REG_STATUS, 32'h0, STATUS_ERROR, "idle: unknown operation");
@@ -1512,6 +1570,7 @@ package fgdmx_tb_bench;
       end
       ring_check(0, REG_PACER_CONFIG + 2 * target_context, 0, "core reset: aborted pacer write left no trace");
       ring_check(0, REG_PACER_ENABLED, 0, "core reset: pacer swept");
+      ring_check(0, REG_PACER_CONFIG, 0, "core reset: pacer context 0 swept");
 
       // a sof sampled at edge 2050 is ignored
       core_reset_assert();
@@ -1788,10 +1847,13 @@ package fgdmx_tb_bench;
       run_traffic(10);
       $display("backpressure: link 0 held ready low %0d times for 8 cycles, %0d with a backlog of 6 or more",
                stalls[0], loaded_stalls[0]);
+      $display("backpressure: words dropped at the merge of links 1 and 2, %0d and %0d", model[1].merge_drops,
+               model[2].merge_drops);
       if (loaded_stalls[0] < 10)
         bench_fail("backpressure: too few 8-cycle stalls met a burst");
-      if (model[1].merge_drops == 0)
-        bench_fail("backpressure: stalls beyond the limit dropped nothing");
+      if (model[1].merge_drops <= 256)
+        bench_fail($sformatf("backpressure: link 1 dropped %0d words, too few to carry into bit 8 of DROP1",
+                             model[1].merge_drops));
       final_audit();
     endtask
 
@@ -1830,6 +1892,22 @@ package fgdmx_tb_bench;
         put(2, 128 + j, 200 + j, 14 - j % 3);
       add_watch(2, 200);
       add_watch(2, 331);
+
+      // ports 0 to 2 also carry clients whose slots are five apart
+      for (int i = 0; i < 60; i++)
+        put(0, 300 + i, 470 + i % 5, 14 - i % 4);
+      add_watch(0, 470);
+      add_watch(0, 473);
+      for (int j = 0; j < 40; j++) begin
+        put(1, 4 * j, 400 + j, 13);
+        put(1, 4 * j + 5, 400 + j, 14);
+      end
+      add_watch(1, 400);
+      add_watch(1, 427);
+      for (int i = 0; i < 60; i++)
+        put(2, 400 + i, 470 + i % 5, 14 - i % 4);
+      add_watch(2, 470);
+      add_watch(2, 474);
 
       // port 3: one client at every distance from 1 to 6
       clear_target(3);
@@ -1870,6 +1948,222 @@ package fgdmx_tb_bench;
       final_audit();
     endtask
 
+    // ------------------------------------------------------------------
+    // Context accesses between the slots of a client
+
+    function bit [15:0] step_value(int p, int client, int step, int offset);
+      bit [13:0] granted;
+      bit [13:0] used;
+      granted = model[p].granted[client];
+      case (step)
+        STEP_OVER: return {2'b00, 14'(granted - 14'd4097 - 14'(offset))};
+        STEP_EMPTY: return {2'b00, granted};
+        STEP_FEW: return {2'b00, 14'(granted - 14'd3)};
+        STEP_HIGH: begin
+          // a used total with bit 12 set and some credit left
+          for (int credit = 200; credit <= 4096; credit++) begin
+            used = granted - 14'(credit);
+            if (used[12])
+              return {2'b00, used};
+          end
+          return {2'b00, 14'(granted - 14'd200)};
+        end
+        STEP_STALE: return model[p].stamp[client][26:11] + 16'd1;
+        STEP_FRESH: return model[p].stamp[client][26:11];
+        default: return {model[p].stamp[client][10:0], 5'd0};
+      endcase
+    endfunction
+
+    // Sent just after a slot of its client has entered the line, a step must be
+    // answered before the next one, so the model can apply it in slot order.
+    // Returns 0 if the residue in hand did not suit the step.
+    task context_step(input int p, input int client, input int step, input int lane, input int hand,
+                      input int offset, output bit made);
+      ring_request r;
+      longint seen;
+      int lane_used;
+      bit [15:0] value;
+      bit [15:0] expected;
+      made = 1'b0;
+      seen = model[p].slots_seen[client];
+      if (hand == HAND_SOME && model[p].residue_count[client] == 0 ||
+          hand == HAND_NONE && model[p].residue_count[client] != 0)
+        return;
+      made = 1'b1;
+      case (step)
+        STEP_CHECK: lane_used = lane;
+        STEP_STALE, STEP_FRESH: lane_used = 2;
+        STEP_CLEAR: lane_used = 1;
+        default: lane_used = 0;
+      endcase
+      value = step_value(p, client, step, offset);
+      expected = model[p].lane_value(client, lane_used);
+      ring_post(p + 1, step == STEP_CHECK ? OP_READ : OP_WRITE, REG_CONTEXT + 4 * client + lane_used,
+                step == STEP_CHECK ? 32'h0 : {16'h0000, value}, r);
+      ring_wait(r);
+      if (model[p].slots_seen[client] != seen)
+        bench_fail($sformatf("contexts: partition %0d client %0d step %0d met a slot of its client", p, client,
+                             step));
+      if (r.status != STATUS_DONE) begin
+        bench_fail($sformatf("contexts: partition %0d client %0d lane %0d answered status %0d", p, client,
+                             lane_used, r.status));
+        return;
+      end
+      if (step != STEP_CHECK) begin
+        model[p].write_lane(client, lane_used, value);
+        return;
+      end
+      // bit 4 of lane 1 is the residue's bank, which the partition chooses
+      if (lane_used == 1) begin
+        if (model[p].residue_count[client] != 0)
+          banks_seen[p][r.answer[4]]++;
+        r.answer[4] = 1'b0;
+      end
+      if (r.answer != {16'h0000, expected})
+        bench_fail($sformatf("contexts: partition %0d client %0d lane %0d reads %08h, expected %04h", p, client,
+                             lane_used, r.answer, expected));
+    endtask
+
+    // The steps of one port, each sent to whichever client has a slot next
+    task context_steps(input int p, input int clients [4]);
+      localparam int STEPS = 15;
+      int steps [STEPS] = '{STEP_CHECK, STEP_OVER, STEP_CHECK, STEP_OVER, STEP_CHECK, STEP_EMPTY, STEP_FEW,
+                            STEP_STALE, STEP_CHECK, STEP_FRESH, STEP_CHECK, STEP_CLEAR, STEP_CHECK, STEP_HIGH,
+                            STEP_CHECK};
+      int lanes [STEPS] = '{0, 0, 0, 0, 0, 0, 0, 2, 1, 2, 1, 1, 1, 0, 0};
+      int hands [STEPS] = '{HAND_ANY, HAND_SOME, HAND_ANY, HAND_NONE, HAND_ANY, HAND_SOME, HAND_ANY,
+                            HAND_SOME, HAND_ANY, HAND_SOME, HAND_ANY, HAND_SOME, HAND_ANY, HAND_ANY, HAND_ANY};
+      int next [4];
+      longint seen [4];
+      bit made;
+      int chosen;
+      for (int j = 0; j < 4; j++) begin
+        next[j] = 0;
+        seen[j] = model[p].slots_seen[clients[j]];
+      end
+      while (next[0] < STEPS || next[1] < STEPS || next[2] < STEPS || next[3] < STEPS) begin
+        // the client whose slot went by last
+        chosen = -1;
+        while (chosen < 0) begin
+          @(posedge vif.core_clk);
+          for (int j = 0; j < 4; j++) begin
+            if (model[p].slots_seen[clients[j]] != seen[j]) begin
+              seen[j] = model[p].slots_seen[clients[j]];
+              if (next[j] < STEPS)
+                chosen = j;
+            end
+          end
+        end
+        context_step(p, clients[chosen], steps[next[chosen]], lanes[next[chosen]], hands[next[chosen]],
+                     17 * chosen + 5 * next[chosen], made);
+        if (made)
+          next[chosen]++;
+        for (int j = 0; j < 4; j++)
+          seen[j] = model[p].slots_seen[clients[j]];
+      end
+    endtask
+
+    // A client without slots keeps whatever software writes to lanes 0 to 2.
+    task idle_lanes(input int p, input int client);
+      bit [15:0] patterns [6] = '{16'ha5c3, 16'h5a3c, 16'hffff, 16'h8001, 16'h7ffe, 16'h0000};
+      bit [15:0] value;
+      for (int i = 0; i < 6; i++) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          value = patterns[(i + lane) % 6];
+          if (lane == 0)
+            value[15:14] = 2'b00;
+          ring_write(p + 1, REG_CONTEXT + 4 * client + lane, {16'h0000, value});
+          ring_check(p + 1, REG_CONTEXT + 4 * client + lane, {16'h0000, value}, "contexts: idle client lane");
+        end
+      end
+    endtask
+
+    // Clamp clients gather grants with no slots and are then frozen. Over the
+    // four increments, bit 4 of G and bit 8 of G - 4095 take both values in
+    // every port for any count of two to five visits. Each step is made
+    // between two of their slots on a line at half rate, so a ring round trip
+    // fits. Fillers one and two slots behind each clamp client read residues
+    // in the pair that it writes, so its residue lands in either bank. The
+    // fillers have no grants, and only the clamp clients reach the links.
+    task test_contexts();
+      bit [27:0] increments [4] = '{28'h87cd20f, 28'h9dcd20f, 28'ha003a5b, 28'h9e03a5b};
+      int clamp [PORTS][4];
+      int index;
+      int p;
+      int q;
+      bit found;
+      bit [31:0] value;
+      power_on();
+      for (int n = 0; n < 16; n++) begin
+        index = (341 * n) % PACER_CONTEXTS;
+        clamp[n % 4][n / 4] = index / 4;
+      end
+
+      // grants with no slots, in the order of the pacer's visits
+      for (int n = 0; n < 16; n++)
+        pacer_set(n % 4, clamp[n % 4][n / 4], 1'b1, increments[(n / 4 + n % 4) % 4]);
+      wait_core(PACER_ROUND);
+      for (int n = 0; n < 16; n++)
+        pacer_set(n % 4, clamp[n % 4][n / 4], 1'b0, 0);
+      for (p = 0; p < PORTS; p++) begin
+        for (int j = 0; j < 4; j++) begin
+          ring_read(p + 1, REG_CONTEXT + 4 * clamp[p][j] + 3, value);
+          model[p].granted[clamp[p][j]] = value[13:0];
+          found = 1'b0;
+          for (int visits = 2; visits <= 5; visits++)
+            if (value == (visits * longint'(increments[(j + p) % 4])) >> 16)
+              found = 1'b1;
+          if (!found)
+            bench_fail($sformatf("contexts: partition %0d client %0d granted %0d, not two to five visits at %07h",
+                                 p, clamp[p][j], value, increments[(j + p) % 4]));
+        end
+      end
+      ring_check(0, REG_PACER_ENABLED, 0, "contexts: PACER_ENABLED after the clamp clients");
+
+      for (p = 0; p < PORTS; p++) begin
+        gen_gaps[p] = GAP_STRETCH;
+        gen_exact[p] = 1'b1;
+        clear_target(p);
+        for (int j = 0; j < 4; j++) begin
+          q = 64 + 128 * j + 5 * p;
+          put(p, q, clamp[p][j], 8);
+          put(p, q - 40, 400 + 8 * j + p, 13);
+          put(p, q + 1, 400 + 8 * j + p, 13);
+          put(p, q - 39, 432 + 8 * j + p, 13);
+          put(p, q + 2, 432 + 8 * j + p, 13);
+          add_watch(p, clamp[p][j]);
+        end
+        add_watch(p, 400 + p);
+        add_watch(p, 432 + p);
+      end
+      program_standby(4'hf);
+      page_switch(4'hf);
+
+      for (p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          context_steps(port, clamp[port]);
+        join_none
+      end
+      wait fork;
+      for (p = 0; p < PORTS; p++) begin
+        $display("contexts: port %0d made %0d clamps with a word and %0d without, residues read in bank 0 %0d, bank 1 %0d",
+                 p, model[p].clamps_sent, model[p].clamps_held, banks_seen[p][0], banks_seen[p][1]);
+        if (model[p].clamps_sent == 0 || model[p].clamps_held == 0)
+          bench_fail($sformatf("contexts: port %0d made %0d clamps with a word and %0d without", p,
+                               model[p].clamps_sent, model[p].clamps_held));
+      end
+
+      for (p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          idle_lanes(port, 500 + port);
+        join_none
+      end
+      wait fork;
+      final_audit();
+    endtask
+
     // the examples of the interface document
     function void check_crc();
       bit [127:0] word;
@@ -1900,6 +2194,7 @@ package fgdmx_tb_bench;
         "backpressure": test_backpressure();
         "calendars": test_calendars();
         "random": test_random();
+        "contexts": test_contexts();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
