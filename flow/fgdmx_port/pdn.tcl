@@ -1,0 +1,13 @@
+# Partition grid: M1 and M2 rails, M5 straps as the block's supply pins
+
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Macros: their M4 supply rails meet the M5 straps
+define_pdn_grid -name macros -macro -default -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
