@@ -21,9 +21,9 @@ ci:
 	fi; \
 	echo "ci: PASS"
 
-# Lock, design files and the bench
+# Lock, design files, the bench and its mutants
 ci-bench:
-	signoff run signoff/fgdmx_top.toml --only lock,design,bench --out $(CI_OUT)/bench_top
+	signoff run signoff/fgdmx_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/bench_top
 
 ci-design:
 	signoff run signoff/fgdmx_port.toml --only lock,design --out $(CI_OUT)/design_port

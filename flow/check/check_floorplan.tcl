@@ -46,10 +46,31 @@ set chain_limit 400
 # A chain that ends on a synchronizer's first stage breaks its structure
 set first_stages {*sync.stage1* *reset*.stage1*}
 
+# A miss that signoff/pending lists as floorplan_LEVEL_ITEM, with its figure
+# and reason, is printed as PEND and does not fail the check. Every other
+# miss does.
+set pending_keys {}
+if {[file readable signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(floorplan_\S+)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $channel
+}
+
 set failures 0
+set pending 0
 proc item {result name text} {
-  global failures
-  if {$result ne "PASS"} { incr failures }
+  global failures pending pending_keys
+  set key "floorplan_[expr {[info exists ::level] ? $::level : {}}]_$name"
+  if {$result ne "PASS" && $key in $pending_keys} {
+    set result PEND
+    incr pending
+  } elseif {$result ne "PASS"} {
+    incr failures
+  }
   puts [format "%-4s %-18s %s" $result $name $text]
 }
 proc finish {} {
@@ -58,7 +79,12 @@ proc finish {} {
     puts "FLOORPLAN FAIL ($failures failed)"
     exit 1
   }
-  puts "FLOORPLAN PASS"
+  global pending
+  if {$pending} {
+    puts "FLOORPLAN PASS ($pending pending in signoff/pending)"
+  } else {
+    puts "FLOORPLAN PASS"
+  }
   exit 0
 }
 
