@@ -48,8 +48,8 @@ that has not been made yet.
        the older stages is chosen a cycle early, so only distance one stays
        in the single-cycle loop.
      - ``+test=calendars`` (one client at every slot distance from 1 to 6),
-       ``+test=random``. Placed timing of the distance-one loop at SS is
-       *to be shown*.
+       ``+test=random``. Placed timing of the distance-one loop at SS:
+       +337 ps (run 02).
    * - 3
      - A client with grants and no slots (enabled in the pacer before the
        page switch that gives it slots, removed from the page but left in the
@@ -123,8 +123,8 @@ that has not been made yet.
      - The six small macros stand two high in the north-west. The banks stand
        along the south edge as two pairs whose pins face a shared channel,
        about 91 um in all.
-     - Floorplan run with the layout picture, and the project's floorplan
-       check (keep-outs, pin sides, macro orientation), *to be shown*
+     - Run 02 with its layout picture, and the project's floorplan check
+       (keep-outs, pin sides, macro orientation), which passes in CI
    * - 9
      - Sizing the core from the synthesized area misses 54% once scan (12%)
        and repair and the clock tree (8 to 24%) are added. That gives 60% at
@@ -133,8 +133,9 @@ that has not been made yet.
      - Utilization is defined on the placed design with the scan flops in,
        and the outline is sized from the expected placed area (about
        143 x 120 um). It is fixed at RTL freeze from measured figures.
-     - Placement runs of both levels, with utilization reported by the
-       project's floorplan check, *to be shown*
+     - Run 02 and the floorplan check. The placed partition is at 40%, not
+       54%, because the denser outline overflowed global routing, and the
+       miss is listed as pending
    * - 10
      - The first split of the 2.5% drop gave the top 1.5%, though the top
        carries all 168 mW of SRAM power (1.4 W/mm2 before any logic). The
@@ -144,8 +145,9 @@ that has not been made yet.
      - serious
      - The limit is shared as 0.5% inside a partition and 2.0% at the top,
        and the bump pitch is chosen to meet the top's share.
-     - ``signoff run`` ir at both levels with the specification's SRAM power,
-       figures marked as estimates, *to be shown*
+     - The flow's estimate at placement (run 02): 0.23% in the partition and
+       2.03% on the top's feed, over its share. ``signoff run`` ir at both
+       levels is *to be shown*
    * - 11
      - A mapper that holds ``client<p>_ready`` low for longer than the merge
        FIFO covers loses words whose credit was already spent.
