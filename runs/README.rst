@@ -5,15 +5,15 @@ One row per run that decided something. WNS and TNS are setup at SS, hold is
 the worst hold slack, overflow is from global routing, and area is the
 standard-cell area. Each row's record is the file of that number.
 
-===  ======  ==========  ============  =========  =======  =======  ========  =====  ==========
-Run  Commit  Level       Stage         WNS (ps)   TNS      Hold     Overflow  DRC    Area (um2)
-===  ======  ==========  ============  =========  =======  =======  ========  =====  ==========
-01   e5f222b fgdmx_port  synthesis     n/a        n/a      n/a      n/a       n/a    2,135
-01   e5f222b fgdmx_top   synthesis     n/a        n/a      n/a      n/a       n/a    3,841
-02   d47c2a2 fgdmx_port  placement     +46.3      0        +19.0    3,116     n/a    2,644
-02   d47c2a2 fgdmx_top   placement     +2.5       0        +47.8    0         n/a    4,651
-03   0579f5d both      bench         n/a        n/a      n/a      n/a       n/a    n/a
-===  ======  ==========  ============  =========  =======  =======  ========  =====  ==========
+===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
+Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  DRC    Area (um2)
+===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
+01   e5f222b  fgdmx_port  synthesis     n/a        n/a      n/a      n/a       n/a    2,135
+01   e5f222b  fgdmx_top   synthesis     n/a        n/a      n/a      n/a       n/a    3,841
+02   d47c2a2  fgdmx_port  placement     +46.3      0        +19.0    3,116     n/a    2,644
+02   d47c2a2  fgdmx_top   placement     +2.5       0        +47.8    0         n/a    4,651
+03   0579f5d  both        bench         n/a        n/a      n/a      n/a       n/a    n/a
+===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. No run has reached routing, so no
 DRC count exists yet.
