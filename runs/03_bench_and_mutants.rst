@@ -11,8 +11,8 @@ Check                          Result      Figure
 lock                           PASS        2 of 2
 design                         PASS        14 of 14
 bench                          PASS        all 11 runs
-mutants, all modules           PASS        CI_ALL of 30 caught (26 needed)
-mutants, control logic         PASS        CI_CTRL of 20 caught (14 needed)
+mutants, all modules           PASS        29 of 30 caught (26 needed)
+mutants, control logic         PASS        17 of 20 caught (14 needed)
 =============================  ==========  ===============================
 
 The workload run gives ``bench_line_words_per_kcycle`` = 1000 on the slowest
@@ -46,3 +46,9 @@ The same bench found one RTL fault before the first mutation run. A
 ``PACER_FILL`` after a single pacer read was never answered, because the
 pacer's gate closed with its served flag still set. The gate now stays open
 until that flag and the fill count have cleared (commit b10127b).
+
+The same ``make ci`` passed as a whole in 20 minutes on that clone: the
+partition's flow through placement, ``signoff run --early`` on the placed
+partition and on the top's netlist (sdc, constrained and exceptions passing),
+and the floorplan check, which failed on each of its nine bad cases and passed
+on the placed partition with the utilization miss pending.
