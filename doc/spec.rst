@@ -96,6 +96,12 @@ clients lose at most 15 bytes, counted. Software avoids that loss by moving
 such a client through an intermediate page. With eight banks every switch is
 hitless.
 
+The stamp's age is taken modulo 2^27, so a client that has been away for close
+to a multiple of 2^27 slots (about 0.15 s at full rate) has a residue that
+looks fresh again, and its next slot could send up to 15 bytes that another
+client has since written to that row. Software avoids this by writing lane 1
+to zero when it adds a client back.
+
 Credit rule
 ~~~~~~~~~~~
 
@@ -179,7 +185,9 @@ a two-stage synchronizer in its own domain. The logic behind them uses
 synchronous resets, because ASAP7 scan flops have none. A core reset alone
 clears the core domain and then sweeps the memories for 2,048 cycles. A ring
 reset alone clears only the ring nodes. The interface document gives the exact
-cycles.
+cycles. Each reset must be held low for at least one ``ring_clk`` period
+(10 ns). A shorter pulse can be seen by one domain of a ring node and missed by
+the other, and a request could then be carried out twice.
 
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
