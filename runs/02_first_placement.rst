@@ -32,7 +32,7 @@ What decided the floorplan
 --------------------------
 
 The first partition outline, 138.7 x 116.6 um, placed at 51.8% with +54.6 ps,
-but a trial global route overflowed about four times as much as the outline
+but a trial global route overflowed by 8,745, about three times as much as the outline
 now kept. The congestion report names the read data of the banks
 (``u_bank.rd_out``) on M2 near the bank pins:
 

@@ -6,7 +6,7 @@
 # of the small macros and the strip above them, and these need about 16 um
 # each. That gives 144.3 x 121 um (1.19:1), where placed cells fill about 40%
 # of the free rows. Packed to 54% (138.7 x 116.6 um), the same placement
-# overflowed global routing four times as much.
+# overflowed global routing about three times as much.
 # The width is a multiple of 0.432 um (sites and M5 tracks) and the height of
 # 2.16 um (row pairs and M4 tracks), so the macros flush with the edges sit on
 # the M4 grid. The margin keeps the outer rails and their vias inside the die.
