@@ -3,10 +3,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
-# One stage at a time, so that the tools never use more than NUM_CORES threads
+# One stage at a time, so that the tools never use more than TOP_CORES threads.
+# Each level's thread count is fixed, since results change with it: the top's
+# detailed route took 63 minutes at 6 threads (run 06).
 .NOTPARALLEL:
 
 export NUM_CORES := 6
+TOP_CORES := 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
 export BUILD := $(abspath build)
@@ -33,6 +36,7 @@ TOP_MACROS := fakeram7_2048x39
 # stage.sh keeps their hash beside the stage's output.
 STAGE := flow/scripts/stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD_TOP := openroad -exit -no_init -threads $(TOP_CORES)
 PORT := $(BUILD)/fgdmx_port
 TOP := $(BUILD)/fgdmx_top
 PLATFORM_STAMP := $(PLATFORM_DIR)/config.mk.inputs.sha256
@@ -40,9 +44,15 @@ PLATFORM_STAMP := $(PLATFORM_DIR)/config.mk.inputs.sha256
 # Repair margins: hold in ps, slew and capacitance in percent of Liberty's
 # limits. Hold inside the partition reads 4 to 6 ps worse in flat timing than
 # alone, so the partition keeps 10 ps; the routed partition of run 04 had two
-# pins 1% over the slew limit after a repair without margin.
+# pins 1% over the slew limit after a repair without margin. The top's route
+# stage of run 06, repaired to 8 ps and 20% on global-route parasitics, read
+# hold down to -18.2 ps and 8 pins up to 16% over the slew limit once
+# extracted, so the top's stages up to routing keep 12 ps and 30%. Its ECO
+# stage, which reads extracted parasitics, runs a round when hold is under
+# 6 ps and then repairs to 9 ps.
 PORT_MARGINS := HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=20
-TOP_MARGINS := HOLD_MARGIN_PS=8 SLEW_MARGIN_PCT=20
+TOP_MARGINS := HOLD_MARGIN_PS=12 SLEW_MARGIN_PCT=30
+TOP_ECO_MARGINS := HOLD_MARGIN_PS=6 SLEW_MARGIN_PCT=30
 
 PORT_ENV := $(PORT_MARGINS) DESIGN=fgdmx_port BUILD_DIR=$(PORT) LEVEL_DIR=$(FLOW_DIR)/fgdmx_port \
   SDC_FILE=$(SDC_PORT) MACROS="$(PORT_MACROS)" HARD_BLOCKS= DONT_USE_CELLS="$(PLACE_DONT_USE)"
@@ -135,24 +145,24 @@ floorplan-top: synth-top abstract-port
 	@$(STAGE) $(TOP)/2_floorplan.odb $(TOP)/logs/2_floorplan.log \
 	  $(TOP)/synth/1_2_yosys.v $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) flow/scripts/2_floorplan.tcl \
 	  flow/fgdmx_top/floorplan.tcl \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/2_floorplan.tcl
+	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/2_floorplan.tcl
 
 pdn-top: floorplan-top
 	@$(STAGE) $(TOP)/3_pdn.odb $(TOP)/logs/3_pdn.log \
 	  $(TOP)/2_floorplan.odb $(SDC_TOP) $(STAGE_TCL) flow/scripts/3_pdn.tcl flow/fgdmx_top/pdn.tcl \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/3_pdn.tcl
+	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/3_pdn.tcl
 
 place-top: pdn-top
 	@$(STAGE) $(TOP)/4_place.odb $(TOP)/logs/4_place.log \
 	  $(TOP)/3_pdn.odb $(SDC_TOP) $(PORT)/abstract $(PORT)/reports/4_place_power_mw.txt \
 	  $(STAGE_TCL) flow/scripts/4_place.tcl flow/scripts/layout_image.py flow/fgdmx_top/power.tcl \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/4_place.tcl
+	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/4_place.tcl
 
 scan-top: place-top
 	@$(STAGE) $(TOP)/5_scan.odb $(TOP)/logs/5_scan.log \
 	  $(TOP)/4_place.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) flow/scripts/5_scan.tcl flow/scripts/scan_trace.tcl \
 	  flow/fgdmx_top/scan.tcl \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/5_scan.tcl
+	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/5_scan.tcl
 
 # At the top the partitions' clock pins are then balanced against the top's
 # registers, in the same stage.
@@ -160,18 +170,19 @@ cts-top: scan-top
 	@$(STAGE) $(TOP)/6_cts.odb $(TOP)/logs/6_cts.log \
 	  $(TOP)/5_scan.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/6_cts.tcl \
 	  flow/scripts/6_balance.tcl flow/fgdmx_top/clock.tcl \
-	  -- env $(TOP_ENV) bash -c "$(OPENROAD) flow/scripts/6_cts.tcl && $(OPENROAD) flow/scripts/6_balance.tcl"
+	  -- env $(TOP_ENV) bash -c "$(OPENROAD_TOP) flow/scripts/6_cts.tcl && $(OPENROAD_TOP) flow/scripts/6_balance.tcl"
 
 route-top: cts-top
 	@$(STAGE) $(TOP)/7_route.odb $(TOP)/logs/7_route.log \
 	  $(TOP)/6_cts.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_route.tcl \
 	  flow/scripts/route_image.py flow/fgdmx_top/route.tcl \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/7_route.tcl
+	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/7_route.tcl
 
 eco-top: route-top
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
 	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
-	  -- env $(TOP_ENV) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/7_eco.tcl
+	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_REROUTE=touched \
+	  $(OPENROAD_TOP) flow/scripts/7_eco.tcl
 
 finish-top: eco-top finish-port
 	@$(STAGE) $(TOP)/8_final.gds $(TOP)/logs/8_finish.log \
@@ -179,7 +190,7 @@ finish-top: eco-top finish-port
 	  $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/8_finish.tcl flow/scripts/scan_trace.tcl flow/scripts/stream_gds.py \
 	  flow/scripts/route_image.py flow/fgdmx_top/scan.tcl \
 	  -- env $(TOP_ENV) BLOCK_GDS=$(PORT)/8_final.gds BLOCK_CHAINS=$(PORT)/reports/8_final_chains.json \
-	  $(OPENROAD) flow/scripts/8_finish.tcl
+	  $(OPENROAD_TOP) flow/scripts/8_finish.tcl
 
 # Sign-off of both levels, the partition first, since the top's check of its
 # levels reads the partition's run. Both run whatever the other's verdict.
@@ -197,7 +208,7 @@ signoff: final
 abstract-top: finish-top
 	@$(STAGE) $(TOP)/abstract/fgdmx_top.lef $(TOP)/logs/abstract.log \
 	  $(TOP)/8_final.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) flow/scripts/abstract.tcl flow/scripts/abstract.sh \
-	  -- env $(TOP_ENV) OPENROAD="$(OPENROAD)" flow/scripts/abstract.sh
+	  -- env $(TOP_ENV) OPENROAD="$(OPENROAD_TOP)" flow/scripts/abstract.sh
 
 # Hand-off views of both levels
 handoff: abstract-port abstract-top

@@ -6,13 +6,14 @@
 # the view's insertion delay (midway between its early and late tree paths)
 # meets the mean latency of the top registers that talk to that block on that
 # clock. Run 04 took the mean of every register instead, and 126 of 980 port
-# paths then differed by more than 35 ps. Timing is then repaired again, and
-# the result replaces the stage's database.
+# paths then differed by more than 35 ps. Before that, the level's own tree is
+# evened out: slow clock leaves, its branches and its lone sinks (below).
+# Timing is then repaired again, and the result replaces the stage's database.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $out/6_cts.odb
-read_corners {ss ff}
+read_corners {ss ff tt}
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -90,6 +91,288 @@ proc port_cone { net forward } {
 
 set report $reports/6_cts_balance.txt
 set channel [open $report w]
+fconfigure $channel -buffering line
+
+# Register clock pins by database pin, and the registers of a subtree
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+proc registers_below { net } {
+  global register_pins
+  set registers {}
+  set pending [list $net]
+  while { $pending != {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [string match BUF* [$master getName]] } {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
+      } elseif { [string match SDFH* [$master getName]] && [dict exists $register_pins $iterm] } {
+        lappend registers [dict get $register_pins $iterm]
+      }
+    }
+  }
+  return $registers
+}
+proc center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc mean_arrival { pins } {
+  set times {}
+  foreach pin $pins {
+    lappend times [late_arrival $pin]
+  }
+  if { $times == {} } {
+    return {}
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+proc inst_pin { inst name } {
+  return [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $name"]
+}
+
+# Slow clock leaves
+# Run 06's routed top read 63.7 ps at TT on two of the pacer's leaves (limit
+# 60 ps), where the placement estimate read 56.6 and 55.5 ps. A leaf buffer
+# whose clock pins read over 45 ps at TT goes up one drive at a time until
+# they meet it or the largest buffer is reached.
+set leaf_slew_target 45.0
+proc pin_slew_tt { pin } {
+  set scene [sta::find_scene tt]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr { [sta::time_ui_sta [$vertex slew_scenes_string $edge [list $scene] max false 6]] * 1e12 }]
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  return $worst
+}
+set ladder {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set leaf_worst [dict create]
+sta::worst_slack_cmd max
+dict for {iterm pin} $register_pins {
+  if { ![string match SDFH* [[[$iterm getInst] getMaster] getName]] || [$iterm getNet] == "NULL" } {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set slew [pin_slew_tt $pin]
+  set name [[$driver getInst] getName]
+  if { $slew > $leaf_slew_target && (![dict exists $leaf_worst $name] || [lindex [dict get $leaf_worst $name] 0] < $slew) } {
+    dict set leaf_worst $name [list $slew $pin]
+  }
+}
+dict for {name item} $leaf_worst {
+  lassign $item slew pin
+  set inst [$block findInst $name]
+  set before [[$inst getMaster] getName]
+  while { [pin_slew_tt $pin] > $leaf_slew_target } {
+    if { ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size tag] } {
+      break
+    }
+    set step [lsearch -exact $ladder $size]
+    if { $step < 0 || $step == [llength $ladder] - 1 } {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr { $step + 1 }]]_ASAP7_75t_$tag]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  puts $channel [format "leaf %s: %.1f ps at TT, %s to %s, now %.1f ps" $name $slew $before \
+    [[$inst getMaster] getName] [pin_slew_tt $pin]]
+}
+if { [dict size $leaf_worst] > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Branches
+# Run 06 at SS: the free tree of core_clk, behind a chain of 17 delay buffers
+# that the tree builder put in, came 85 ps after the mean of the top's
+# registers, the pacer's gated tree 24 ps before it and the four merge slices'
+# 15 ps before to 12 ps after; hold from u_merge1.drop into u_head.drop_count
+# missed by 18 ps. The free tree now loses buffers of the chain that only it
+# uses while it is later than the mean by more than half such a buffer's
+# delay, and a gated tree gets buffers in front of its clock gate while it is
+# earlier than the mean by more than half a buffer. A buffer that leaves the
+# branch further from the mean comes out again.
+proc output_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return [expr { $loads + [llength [$net getBTerms]] }]
+}
+proc bypass_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set own {}
+  set is_own [dict create]
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if { [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend own $pin
+      dict set is_own $pin 1
+    }
+  }
+  set mean [mean_arrival $own]
+  puts $channel [format "%s: %d registers, mean %.1f ps at SS" $clock_name [llength $own] $mean]
+
+  # The free tree
+  set root [$block findNet ${clock_name}_regs]
+  if { $root != "NULL" && [$root getFirstOutput] != "NULL" } {
+    set free [registers_below $root]
+    set free_mean [mean_arrival $free]
+    set removed 0
+    while { $free != {} } {
+      # The buffer nearest the root driver on the chain that only the free tree uses
+      set driver [[$root getFirstOutput] getInst]
+      set net [[$driver findITerm A] getNet]
+      set candidate {}
+      if { $net != "NULL" && [output_loads $net] == 1 && [$net getFirstOutput] != "NULL" } {
+        set inst [[$net getFirstOutput] getInst]
+        if { [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] != "NULL" } {
+          set candidate $inst
+        }
+      }
+      if { $candidate == {} } {
+        break
+      }
+      set step [expr { [late_arrival [inst_pin $candidate Y]] - [late_arrival [inst_pin $candidate A]] }]
+      if { $free_mean - $mean <= $step / 2.0 } {
+        break
+      }
+      bypass_buffer $candidate
+      estimate_parasitics -placement
+      set free_mean [mean_arrival $free]
+      incr removed
+    }
+    puts $channel [format "  free tree %s: %d registers, %d chain buffers taken out, mean now %.1f ps" \
+      [$root getName] [llength $free] $removed [expr { $free == {} ? 0.0 : $free_mean }]]
+  }
+
+  # Gated trees of this clock
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    if { $gclk == "NULL" } {
+      continue
+    }
+    set gated [registers_below $gclk]
+    set gated_own {}
+    foreach pin $gated {
+      if { [dict exists $is_own $pin] } {
+        lappend gated_own $pin
+      }
+    }
+    if { $gated_own == {} } {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set sta_clock_pin [inst_pin $gate CLK]
+    set gated_mean [mean_arrival $gated_own]
+    set before $gated_mean
+    lassign [center [$gate getBBox]] gate_x gate_y
+    set location [list [expr { $gate_x / double($dbu) }] [expr { $gate_y / double($dbu) }]]
+    set added 0
+    while { $gated_mean < $mean - 12.0 && $added < 8 } {
+      set feed [$clock_pin getNet]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -load_pins $sta_clock_pin -location $location \
+        -buffer_name gate_clock_delay -net_name gate_clock_delay_net
+      detailed_placement
+      estimate_parasitics -placement
+      set now [mean_arrival $gated_own]
+      if { abs($now - $mean) > abs($gated_mean - $mean) } {
+        set delay_net [$clock_pin getNet]
+        set buffer [[$delay_net getFirstOutput] getInst]
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
+      }
+      set gated_mean $now
+      incr added
+    }
+    puts $channel [format "  gated tree %s: %d registers at %.1f ps; %d buffers in front of the gate, now %.1f ps" \
+      [$gate getName] [llength $gated_own] $before $added $gated_mean]
+  }
+
+  # Lone sinks
+  # The clock stage gave each register over 40 um from its tree driver a
+  # buffer of its own (lone_sink_buffer*), which makes it a buffer's delay
+  # later than its leaf: run 06 read 50 to 65 ps after the pacer's leaves, and
+  # 116 ps after the mean at the core reset synchronizer's first stage. Such a
+  # buffer is fed one level further up the tree, up to three levels, while
+  # that brings its register nearer the mean.
+  foreach inst [$block getInsts] {
+    if { ![string match lone_sink_buffer* [$inst getName]] } {
+      continue
+    }
+    set register [registers_below [[$inst findITerm Y] getNet]]
+    if { [llength $register] != 1 || ![dict exists $is_own [lindex $register 0]] } {
+      continue
+    }
+    set input [$inst findITerm A]
+    set arrival [late_arrival [lindex $register 0]]
+    set before $arrival
+    set levels 0
+    while { $arrival - $mean > 12.0 && $levels < 3 } {
+      set feed [$input getNet]
+      set driver [$feed getFirstOutput]
+      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set up [[[$driver getInst] findITerm A] getNet]
+      if { $up == "NULL" } {
+        break
+      }
+      $input disconnect
+      $input connect $up
+      estimate_parasitics -placement
+      set now [late_arrival [lindex $register 0]]
+      if { abs($now - $mean) >= abs($arrival - $mean) } {
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $now
+      incr levels
+    }
+    puts $channel [format "  lone sink %s: %.1f ps, fed %d levels up, now %.1f ps" \
+      [get_full_name [lindex $register 0]] $before $levels $arrival]
+  }
+  set mean [mean_arrival $own]
+  puts $channel [format "%s: mean now %.1f ps" $clock_name $mean]
+}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
 
@@ -142,6 +425,36 @@ foreach clock [all_clocks] {
     set before [late_arrival $pin]
     set box [$iterm getBBox]
     set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    # A pin later than its target is fed one level further up the tree, up to
+    # three levels, while that brings it nearer (run 06: u_port3/ring_clk 102
+    # ps late). A tree buffer left without load then comes out.
+    set raised 0
+    while { [late_arrival $pin] > $target + 12.0 && $raised < 3 } {
+      set feed [$iterm getNet]
+      set driver [$feed getFirstOutput]
+      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set up [[[$driver getInst] findITerm A] getNet]
+      if { $up == "NULL" } {
+        break
+      }
+      set was [late_arrival $pin]
+      $iterm disconnect
+      $iterm connect $up
+      estimate_parasitics -placement
+      if { abs([late_arrival $pin] - $target) >= abs($was - $target) } {
+        $iterm disconnect
+        $iterm connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      if { [output_loads $feed] == 0 } {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $feed
+      }
+      incr raised
+    }
     set added 0
     # A buffer that leaves the pin further from its target than before comes
     # out again. The legalizer can move it well away from a pin at the core's
@@ -165,8 +478,8 @@ foreach clock [all_clocks] {
       }
       incr added
     }
-    puts $channel [format "%s/%s: pin at %.1f ps, %d port registers' mean %.1f ps (all %.1f ps), target %.1f ps; %d buffers, now %.1f ps" \
-      [$inst getName] $clock_name $before [llength $times] $mean $level_mean $target $added [late_arrival $pin]]
+    puts $channel [format "%s/%s: pin at %.1f ps, %d port registers' mean %.1f ps (all %.1f ps), target %.1f ps; %d levels up, %d buffers, now %.1f ps" \
+      [$inst getName] $clock_name $before [llength $times] $mean $level_mean $target $raised $added [late_arrival $pin]]
   }
 }
 close $channel
