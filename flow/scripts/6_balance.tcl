@@ -387,11 +387,16 @@ foreach clock [all_clocks] {
   }
   set level_mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 
+  # The block instances are listed first, since raising a pin below can take
+  # a tree buffer out, which a list of every instance would still hold.
+  set block_insts {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [lsearch -exact $block_masters [$master getName]] < 0 } {
-      continue
+    if { [lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0 } {
+      lappend block_insts $inst
     }
+  }
+  foreach inst $block_insts {
+    set master [$inst getMaster]
     set iterm [$inst findITerm $clock_name]
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       continue
