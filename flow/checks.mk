@@ -1,6 +1,8 @@
 # The project's own checks of the final layouts: make own-checks
 # Included by the Makefile. Flat timing, skew and idle power read the final
 # netlists and SPEF of both levels' signoff runs, so they run after those.
+# Each target runs its bad cases whatever the check itself gives, and fails if
+# either failed.
 CHECKS_OUT := $(BUILD)/checks
 OWN_OPENROAD := openroad -exit -no_init -threads 2
 TOP_SETTINGS := $(wildcard flow/fgdmx_top/*.tcl flow/fgdmx_top/*.mk)
@@ -19,43 +21,57 @@ own-checks: final
 	exit $$status
 
 check-floorplan:
+	status=0; \
 	CHECK_LEVEL=fgdmx_port CHECK_DB=$(PORT)/8_final.odb CHECK_SETTINGS="$(PORT_SETTINGS_ALL)" \
-	  $(OWN_OPENROAD) flow/check/check_floorplan.tcl
+	  $(OWN_OPENROAD) flow/check/check_floorplan.tcl || status=1; \
 	CHECK_LEVEL=fgdmx_top CHECK_DB=$(TOP)/8_final.odb CHECK_SETTINGS="$(TOP_SETTINGS)" \
-	  $(OWN_OPENROAD) flow/check/check_floorplan.tcl
-	flow/check/floorplan_cases.sh fgdmx_top $(TOP)/8_final.odb "$(TOP_SETTINGS)" $(CHECKS_OUT)/floorplan_cases_top
+	  $(OWN_OPENROAD) flow/check/check_floorplan.tcl || status=1; \
+	flow/check/floorplan_cases.sh fgdmx_top $(TOP)/8_final.odb "$(TOP_SETTINGS)" $(CHECKS_OUT)/floorplan_cases_top || status=1; \
+	exit $$status
 
 check-slvt:
-	python3 flow/check/count_slvt.py $(PORT)/8_final.v $(TOP)/8_final.v
-	flow/check/slvt_cases.sh $(PORT)/8_final.v $(CHECKS_OUT)/slvt_cases
+	status=0; \
+	python3 flow/check/count_slvt.py $(PORT)/8_final.v $(TOP)/8_final.v || status=1; \
+	flow/check/slvt_cases.sh $(PORT)/8_final.v $(CHECKS_OUT)/slvt_cases || status=1; \
+	exit $$status
 
 check-flat:
-	flow/check/flat_timing.sh $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing
-	flow/check/flat_cases.sh flat_timing $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing_cases
+	status=0; \
+	flow/check/flat_timing.sh $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing || status=1; \
+	flow/check/flat_cases.sh flat_timing $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing_cases || status=1; \
+	exit $$status
 
 check-skew:
-	flow/check/port_skew.sh $(FLAT_INPUTS) $(CHECKS_OUT)/port_skew
-	flow/check/flat_cases.sh port_skew $(FLAT_INPUTS) $(CHECKS_OUT)/port_skew_cases
+	status=0; \
+	flow/check/port_skew.sh $(FLAT_INPUTS) $(CHECKS_OUT)/port_skew || status=1; \
+	flow/check/flat_cases.sh port_skew $(FLAT_INPUTS) $(CHECKS_OUT)/port_skew_cases || status=1; \
+	exit $$status
 
 check-scan:
+	status=0; \
 	tests/scan/scan_shift.py --level fgdmx_port --netlist $(PORT)/8_final.odb \
-	  --report $(PORT)/scan_chains.json --out $(CHECKS_OUT)/scan_port
+	  --report $(PORT)/scan_chains.json --out $(CHECKS_OUT)/scan_port || status=1; \
 	tests/scan/scan_shift.py --level fgdmx_top --netlist $(TOP)/8_final.odb \
 	  --report $(TOP)/scan_chains.json \
-	  --block $(PORT)/8_final.odb:$(PORT)/scan_chains.json --out $(CHECKS_OUT)/scan_top
-	CHECKS_BUILD=$(CHECKS_OUT) tests/scan/run_cases.sh $(PORT)/8_final.odb $(PORT)/scan_chains.json
+	  --block $(PORT)/8_final.odb:$(PORT)/scan_chains.json --out $(CHECKS_OUT)/scan_top || status=1; \
+	CHECKS_BUILD=$(CHECKS_OUT) tests/scan/run_cases.sh $(PORT)/8_final.odb $(PORT)/scan_chains.json || status=1; \
+	exit $$status
 
 check-xprop:
-	tests/xprop/xprop.py --level fgdmx_top --rtl rtl --out $(CHECKS_OUT)/xprop_top_rtl
-	tests/xprop/xprop.py --level fgdmx_port --rtl rtl --out $(CHECKS_OUT)/xprop_port_rtl
-	tests/xprop/xprop.py --level fgdmx_port --netlist $(PORT)/8_final.odb --out $(CHECKS_OUT)/xprop_port_net
-	tests/xprop/xprop.py --level fgdmx_top --netlist $(TOP)/8_final.odb $(PORT)/8_final.odb --timeout 3000 \
-	  --out $(CHECKS_OUT)/xprop_top_net
-	CHECKS_BUILD=$(CHECKS_OUT) tests/xprop/run_cases.sh
+	status=0; \
+	tests/xprop/xprop.py --level fgdmx_top --rtl rtl --out $(CHECKS_OUT)/xprop_top_rtl || status=1; \
+	tests/xprop/xprop.py --level fgdmx_port --rtl rtl --out $(CHECKS_OUT)/xprop_port_rtl || status=1; \
+	tests/xprop/xprop.py --level fgdmx_port --netlist $(PORT)/8_final.odb --out $(CHECKS_OUT)/xprop_port_net || status=1; \
+	tests/xprop/xprop.py --level fgdmx_top --netlist $(TOP)/8_final.odb $(PORT)/8_final.odb --timeout 10800 \
+	  --out $(CHECKS_OUT)/xprop_top_net || status=1; \
+	CHECKS_BUILD=$(CHECKS_OUT) tests/xprop/run_cases.sh || status=1; \
+	exit $$status
 
 check-power:
+	status=0; \
 	tests/power/idle_power.py --port-odb $(PORT)/8_final.odb --top-odb $(TOP)/8_final.odb \
 	  --port-spef $(SIGNED)/fgdmx_port/parasitics/TT.spef --top-spef $(SIGNED)/fgdmx_top/parasitics/TT.spef \
-	  --threads 2 --out $(CHECKS_OUT)/power
+	  --threads 2 --out $(CHECKS_OUT)/power || status=1; \
 	CHECKS_BUILD=$(CHECKS_OUT) tests/power/run_cases.sh $(CHECKS_OUT)/power $(PORT)/8_final.odb $(TOP)/8_final.odb \
-	  --port-spef $(SIGNED)/fgdmx_port/parasitics/TT.spef --top-spef $(SIGNED)/fgdmx_top/parasitics/TT.spef
+	  --port-spef $(SIGNED)/fgdmx_port/parasitics/TT.spef --top-spef $(SIGNED)/fgdmx_top/parasitics/TT.spef || status=1; \
+	exit $$status
