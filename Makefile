@@ -48,8 +48,8 @@ PLATFORM_STAMP := $(PLATFORM_DIR)/config.mk.inputs.sha256
 # stage of run 06, repaired to 8 ps and 20% on global-route parasitics, read
 # hold down to -18.2 ps and 8 pins up to 16% over the slew limit once
 # extracted, so the top's stages up to routing keep 12 ps and 30%. Its ECO
-# stage, which reads extracted parasitics, runs a round when hold is under
-# 6 ps and then repairs to 9 ps.
+# stage, which reads extracted parasitics, swaps cell flavours to lift hold
+# towards 6 ps.
 PORT_MARGINS := HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=20
 TOP_MARGINS := HOLD_MARGIN_PS=12 SLEW_MARGIN_PCT=30
 TOP_ECO_MARGINS := HOLD_MARGIN_PS=6 SLEW_MARGIN_PCT=30
@@ -178,11 +178,16 @@ route-top: cts-top
 	  flow/scripts/route_image.py flow/fgdmx_top/route.tcl \
 	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/7_route.tcl
 
+# The top's ECO swaps cell flavours only, which needs no new routing. A
+# round with rerouting did not serve at this size: every net rerouted took
+# over an hour (run 06), and with only the changed nets unrouted the router's
+# first pass stood at 577,195 markers after 11 minutes (run 07).
 eco-top: route-top
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
 	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
-	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_REROUTE=touched \
-	  $(OPENROAD_TOP) flow/scripts/7_eco.tcl
+	  flow/scripts/7_eco_swap.tcl \
+	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=0 \
+	  bash -c "$(OPENROAD_TOP) flow/scripts/7_eco.tcl && $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl"
 
 finish-top: eco-top finish-port
 	@$(STAGE) $(TOP)/8_final.gds $(TOP)/logs/8_finish.log \
@@ -194,12 +199,14 @@ finish-top: eco-top finish-port
 
 # Sign-off of both levels, the partition first, since the top's check of its
 # levels reads the partition's run. Both run whatever the other's verdict.
+# SIGNOFF_FLAGS passes options such as --record (figures into runs/signoff.csv).
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run signoff/fgdmx_port.toml --out $(SIGNOFF_OUT)/fgdmx_port || status=1; \
-	signoff run signoff/fgdmx_top.toml --out $(SIGNOFF_OUT)/fgdmx_top || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fgdmx_port.toml --out $(SIGNOFF_OUT)/fgdmx_port || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fgdmx_top.toml --out $(SIGNOFF_OUT)/fgdmx_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
