@@ -86,9 +86,9 @@ that has not been made yet.
      - ``+test=idle`` (the first client provisioned from idle, the last one
        removed in mid-traffic, then provisioned again), and the four-state
        simulation of ``make own-checks``, in which no control output is
-       unknown after reset (RTL of run 06 at both levels; run 06's
-       partition netlist is a listed miss from four-state pessimism of one
-       mapped flop)
+       unknown after reset (RTL of runs 06 and 07 at both levels; the
+       partition's netlist is a listed miss from four-state pessimism of one
+       mapped flop, and run 07's top netlist fails too, not traced)
    * - 5
      - With one client on every slot, a ring write to that client's context
        can only use the gap of an overhead word, and the four or five slots of
@@ -158,7 +158,7 @@ that has not been made yet.
        and the bump pitch is chosen to meet the top's share.
      - ``signoff run`` ir with the specification's SRAM power: 0.34% in the
        partition (run 06), and 1.57% (VDD) and 1.55% (VSS) at the top with bumps 50 um apart a
-       rail (run 06; run 04 had 4.97% and 9.05% on a sparser grid)
+       rail (runs 06 and 07; run 04 had 4.97% and 9.05% on a sparser grid)
    * - 11
      - A mapper that holds ``client<p>_ready`` low for longer than the merge
        FIFO covers loses words whose credit was already spent.
