@@ -40,3 +40,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_line_words_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 54% utilization at 1.2:1, 142.56 x 116.64 um die
+[[goal]]
+figure = "die_area_um2"
+max = 16700

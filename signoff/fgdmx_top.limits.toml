@@ -74,3 +74,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_words_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: four partitions stacked with channels of at most
+# 12 um, the line column west and the merge and pacer column east,
+# 236.74 x 503.28 um die
+[[goal]]
+figure = "die_area_um2"
+max = 119500
