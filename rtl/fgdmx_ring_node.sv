@@ -308,11 +308,23 @@ module fgdmx_ring_node #(parameter logic [31:0] NODE_ID = 32'h0) (
 
   assign node_busy = waiting | response_ready | ring_hold | ~core_ok_ring;
 
-  // The toggle and the request fields are read by the core side, so a ring
-  // reset leaves them alone. The toggle returns to 0 under the hold, a cycle
-  // after the clear request has gone out, so the core side never sees it move
-  // before the request. The fields keep the last request because the aborted
-  // response carries its address and data.
+  // The toggle is read by the core side, so a ring reset alone leaves it. It
+  // returns to 0 under the hold, a cycle after the clear request has gone out,
+  // so the core side never sees it move before the request. The hold takes
+  // priority over the ring reset so that synthesis keeps a plain 0 as the
+  // next state under the hold. Behind the reset, the clear was mapped as
+  // QN | ~QN, which stays X from power-up in a four-state netlist run.
+  always_ff @(posedge ring_clk) begin
+    if (ring_hold) begin
+      request_toggle <= 1'b0;
+    end else if (take && !ring_reset) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  // The request fields are read by the core side too, so a ring reset leaves
+  // them alone. They keep the last request because the aborted response
+  // carries its address and data.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       ack_seen <= 1'b0;
@@ -320,7 +332,6 @@ module fgdmx_ring_node #(parameter logic [31:0] NODE_ID = 32'h0) (
       response_ready <= 1'b0;
       response_status <= STATUS_DONE;
     end else if (ring_hold) begin
-      request_toggle <= 1'b0;
       ack_seen <= 1'b0;
       waiting <= 1'b0;
       if (waiting) begin
@@ -331,7 +342,6 @@ module fgdmx_ring_node #(parameter logic [31:0] NODE_ID = 32'h0) (
       end
     end else begin
       if (take) begin
-        request_toggle <= ~request_toggle;
         waiting <= 1'b1;
         response_write <= (rx_operation == OP_WRITE);
         response_address <= rx_address;

@@ -19,7 +19,11 @@ cd47cf1). The project's own checks and their misses are listed below and in
 `signoff/pending`.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
-report, a review or a failing test. The measured figures at freeze (run 06)
+report, a review or a failing test. One has been made since: the ring node's
+request toggle is cleared under the hold ahead of the ring reset, because the
+four-state netlist runs of both levels failed on it (the old clear was mapped
+as QN | ~QN, which never leaves X; see `signoff/pending` of run 07 and
+`tests/xprop/README.md`). The measured figures at freeze (run 06)
 and on the signed-off layouts (run 07):
 
 | Level | Cell area | Placed cells | Core | Die | Utilization |

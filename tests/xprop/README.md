@@ -42,3 +42,27 @@ one unknown word and one lost word on link 0, and both were gone with the
 that removes one reset from a control register (the aligner's `locked`, the
 merge's output valid). The runner applies it to a copy of `rtl/` and expects
 the check to fail on an X.
+
+## The request toggle of the ring node
+
+Up to run 07 both levels failed on their netlists. The partition's
+`u_ring_node.request_toggle` was cleared under the hold but left alone by the
+ring reset, and ABC mapped that clear as an AOI22 whose value under the hold
+is QN | ~QN. That is 1 in two-state logic and X in four-state logic, so the
+flop stayed X from power-up. On the top, the synthesized netlists of run 07
+(stopped at 4,000 ns, with a VCD of every ring-node flop) show the same flop
+in all four partitions as the first unknown:
+
+| Time (ns) | Where | What goes X |
+|---|---|---|
+| 2,449.9 | all four partitions | `core_active`, `request_seen` (the first core edge after the sweep) |
+| 2,452.2 | all four partitions | `ack_toggle`, then both stages of `u_ack_sync` |
+| 3,285.0 | `u_port0` | `waiting`, `response_ready`, `ack_seen` (the first ring read taken) |
+| 3,295.0 to 3,475.0 | `u_port0` to `u_port3` | `ring_out_valid`, one partition every 60 ns |
+
+The top's own node (`u_head.u_node`) cleared its toggle at 135 ns, because
+its copy was mapped as an OA21. The toggle now has a process of its own in
+which the hold comes ahead of the ring reset, so every branch of its next
+value includes the hold and synthesis keeps a plain 0 there. With that
+change the synthesized netlists of both levels pass (top in 1 min 40 s, where
+the failing run took 32 min), and `make ci` runs both.
