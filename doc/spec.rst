@@ -418,6 +418,32 @@ Outline                     height (17,100 / 1.2)^0.5, width 1.2 x height       
 The first synthesis replaces these estimates, and the outline of both levels is
 fixed at RTL freeze.
 
+Planned and measured size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 24,000 instances per partition and 13,000 at the top, about
+109,000 as placed, with 42 SRAMs. With four slot-store banks a partition
+places about 16,300 cells, and the top's own logic about 31,000, because its
+merge holds eight 137-bit words per link in flops with hold multiplexers. The
+design as a whole comes out about 11% under the plan. The macro count is the
+plan's: ten a partition (four slot banks, two calendar pages, four context
+memories) and the pacer's two at the top.
+
+============================  =======  ===============================  =====
+Level                         Planned  Placed, standard cells (run 07)  Ratio
+============================  =======  ===============================  =====
+``fgdmx_port``, each of four  24,000   16,344                           0.68
+``fgdmx_top``, own logic      13,000   31,172                           2.40
+Whole design                  109,000  96,548                           0.89
+SRAM macros                   42       42                               1.00
+============================  =======  ===============================  =====
+
+Placed counts are every standard cell after placement and scan, taps
+included, fill excluded, with the macros counted apart. The partition stays
+under its estimate at any bank count that the bank row along its south edge
+allows (``runs/01_first_synthesis.rst``), so the bank count was not raised to
+reach a size.
+
 Partition
 ~~~~~~~~~
 
@@ -449,7 +475,7 @@ Edge   Pins                                                            Layer  Co
 =====  ==============================================================  =====  =====
 West   ``line_data``, ``line_valid``, ``line_sof``                     M4     130
 East   ``word_*``, ``grant_*``, ``locked``                             M4     163
-North  ``ring_in_*``, ``ring_out_*``, over the band between the       M5     20
+North  ``ring_in_*``, ``ring_out_*``, over the band between the        M5     20
        small macros and the banks
 South  clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,        M5     38
        ``scan_out``, at the foot of that band

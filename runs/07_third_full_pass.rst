@@ -7,26 +7,26 @@ were up to date, since their inputs are those of run 06 (same content hashes,
 6 threads), so the partition is run 06's database. Both levels were then
 judged by ``signoff run --record`` and pass every check.
 
-========================  ======================  ======================
-Figure                    fgdmx_port              fgdmx_top
-========================  ======================  ======================
-Verdict                   PASS (28 checks)        PASS (30 checks)
-Core                      138.2 x 112.3 um        232.4 x 499.0 um
-Die                       142.6 x 116.6 (1.22:1)  236.7 x 503.3
-Placed cells              16,344                  31,172 (96,548 in all)
-Cell area                 2,434 um2               4,679 um2
-Setup WNS func SS/TT/FF   +86.3/+191.7/+241.1 ps  +11.9/+154.2/+225.1 ps
-Hold func SS/TT/FF        +23.3/+19.4/+10.8 ps    +23.7/+16.1/+8.5 ps
-Setup/hold shift SS       +696.3/+23.3 ps         +246.3/+23.7 ps
-Clock slew (TT, limit 60) 48.3 ps                 48.0 ps
-Port skew SS (limit 57.2) 10.7 ps                 52.8 ps
-Overflow (place/route)    0 / 0                   0 / 0
-Router markers, DRC, LVS  0, 0, pass              0, 0, pass
-Static drop (limit)       0.34% (0.5%)            VDD 1.57%, VSS 1.55% (2.0%)
-Power (TT, workload)      80.1 mW                 337.2 mW
-Wire length               194,511 um              355,633 um
-SLVT cells                0                       0
-========================  ======================  ======================
+==========================  ======================  ======================
+Figure                      fgdmx_port              fgdmx_top
+==========================  ======================  ======================
+Verdict                     PASS (28 checks)        PASS (30 checks)
+Core                        138.2 x 112.3 um        232.4 x 499.0 um
+Die                         142.6 x 116.6 (1.22:1)  236.7 x 503.3
+Placed cells                16,344                  31,172 (96,548 in all)
+Cell area                   2,434 um2               4,679 um2
+Setup WNS func SS/TT/FF     +86.3/+191.7/+241.1 ps  +11.9/+154.2/+225.1 ps
+Hold func SS/TT/FF          +23.3/+19.4/+10.8 ps    +23.7/+16.1/+8.5 ps
+Setup/hold shift SS         +696.3/+23.3 ps         +246.3/+23.7 ps
+Clock slew (TT, limit 60)   48.3 ps                 48.0 ps
+Port skew SS (limit 57.2)   10.7 ps                 52.8 ps
+Overflow (place/route)      0 / 0                   0 / 0
+Router markers, DRC, LVS    0, 0, pass              0, 0, pass
+Static drop (limit)         0.34% (0.5%)            VDD 1.57%, VSS 1.55% (2.0%)
+Power (TT, workload)        80.1 mW                 337.2 mW
+Wire length                 194,511 um              355,633 um
+SLVT cells                  0                       0
+==========================  ======================  ======================
 
 The top's setup figure is an output: ``u_port0/scan_out[14]`` to
 ``scan_out[14]`` with the 200 ps outside that func mode keeps for scan
