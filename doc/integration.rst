@@ -1,0 +1,313 @@
+Musi-FGDMX integration notes
+============================
+
+Musi-FGDMX is delivered as one hardened top level, ``fgdmx_top``, with four
+placements of the hardened partition ``fgdmx_port`` inside it. The chip places
+``fgdmx_top`` as a block, connects its line ports to the deframer on the west
+edge, its client links to the mappers on the east edge and its ring on the
+north edge, and feeds its grid at bumps over M9. The partition's views are
+handed over as well, because the top's timing views read the partition as a
+Liberty cell and because flat timing of both levels needs them. The function
+and the pins are described in the Musi-FGDMX specification and the Musi-FGDMX
+interface document.
+
+Figures in this document come from run 07 unless a row says otherwise. The
+tables that ``make handoff-tables`` writes into ``build/reports`` are marked as
+generated. A later run replaces them whole.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff``, one folder a level,
+with ``MANIFEST`` giving the size and SHA-256 of every file. The script fails
+when a view is missing or empty.
+
+================================================  ==================================================
+File (``LEVEL`` is fgdmx_port or fgdmx_top)       Content
+================================================  ==================================================
+``LEVEL.odb``                                     routed and signed-off OpenROAD database
+``LEVEL.gds``                                     layout, with the partitions merged in at the top
+``LEVEL.lef``                                     abstract, pins and obstructions
+``LEVEL.v``                                       final netlist
+``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``        timing model, one corner a file
+``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``     parasitics of the routed level
+``LEVEL.MODE.CORNER.sdc``                         constraints of mode func or shift at ss, tt or ff
+``LEVEL_scan_chains.json``                        scan chains, flop by flop
+================================================  ==================================================
+
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 0 C) and FF (0.77 V, 25 C).
+Setup is signed off at SS and hold at SS and FF, and TT serves power. ASAP7
+has one set of extraction rules, so the three SPEF files of a level hold the
+same parasitics. The SRAM macros have a typical view only, which the SDC
+derates by 10% early and late at every corner.
+
+The hand-off SDC
+~~~~~~~~~~~~~~~~
+
+Our own constraints count every port budget from the mean clock arrival at the
+level's registers. They take it from a procedure of our sign-off tool, which
+an integrator does not have, and which OpenSTA resolves as a
+``-reference_pin`` on the clock pin of the register nearest the mean. The
+hand-off SDC has the same constraints with that reference written in as
+numbers: an input delay is the budget plus the reference register's late
+clock arrival for ``-max`` and its early arrival for ``-min``, and an output
+delay is the budget less the same arrival. The arrivals differ between
+corners, so there is one file for every mode and corner, and each file names
+its reference registers and their arrivals in its header. For example, the
+partition's ``grant_*`` budget of 700 ps in func at SS becomes an input delay
+of 1,005.2 ps, which is 700 ps after the late arrival of 305.2 ps at
+``u_justify.u_packer.previous[88]$_DFF_P_/CLK``.
+
+We chose numbers over ``-reference_pin`` because the reference register is
+internal to the level. A ``-reference_pin`` works only in a session with the
+level's netlist and parasitics, and it names a different register at each
+corner (``previous[88]`` at SS, ``previous[77]`` at TT and
+``forward_c5[4]`` at FF in the partition). Numbers read the same in any tool.
+
+``make handoff-sdc`` checks each file. It reads the file in plain ``sta`` with
+the hand-off netlist, SPEF and Liberty of its corner, and compares the worst
+setup and hold slack through every data port with a session that reads our own
+SDC on the routed database. The slacks must agree within 0.01 ps.
+
+==========  =====  ======  ===========  ==========  ==========================
+Level       Mode   Corner  Setup ports  Hold ports  Largest difference (ps)
+==========  =====  ======  ===========  ==========  ==========================
+fgdmx_port  func   SS      349          347         0.0001
+fgdmx_port  func   TT      349          347         0.0001
+fgdmx_port  func   FF      349          347         0.0001
+fgdmx_port  shift  SS      64           62          0.0005
+fgdmx_port  shift  TT      64           62          0.0001
+fgdmx_port  shift  FF      64           62          0.0001
+fgdmx_top   func   SS      1276         1274        0.0009
+fgdmx_top   func   TT      1276         1274        0.0002
+fgdmx_top   func   FF      1276         1274        0.0002
+fgdmx_top   shift  SS      678          676         0.0010
+fgdmx_top   shift  TT      678          676         0.0001
+fgdmx_top   shift  FF      678          676         0.0010
+==========  =====  ======  ===========  ==========  ==========================
+
+Floorplan and pins
+------------------
+
+============  ====================  =======================  ==================
+Level         Die (um)              Signal layers            Supply layers
+============  ====================  =======================  ==================
+fgdmx_port    142.56 x 116.64       M1 to M5                 M1 to M5, pins M5
+fgdmx_top     236.736 x 503.28      M1 to M7                 M8 and M9, pins M9
+============  ====================  =======================  ==================
+
+The top uses every layer of the stack, so the chip routes nothing over it. The
+LEF covers M1 to M9 with obstructions. The top keeps its rows 1.08 um from a
+partition, and its grid keeps 0.27 um clear of one.
+
+Partition pins (generated by ``flow/scripts/handoff_pins.tcl``, run 07). The
+span is the range of pin centres along the edge.
+
+.. Generated by flow/scripts/handoff_pins.tcl from the routed fgdmx_port
+
+=====  =====  ====  ==============  =================================================================================================================================
+Side   Layer  Pins  Span (um)       Ports
+=====  =====  ====  ==============  =================================================================================================================================
+West   M4     130   82.0 to 94.4    ``line_data`` (128), ``line_sof``, ``line_valid``
+East   M4     163   89.2 to 104.8   ``grant_client`` (9), ``grant_total`` (14), ``grant_valid``, ``locked``, ``word_client`` (9), ``word_data`` (128), ``word_valid``
+North  M5     20    67.4 to 69.2    ``ring_in_data`` (8), ``ring_in_start``, ``ring_in_valid``, ``ring_out_data`` (8), ``ring_out_start``, ``ring_out_valid``
+South  M5     38    43.9 to 47.5    ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in`` (16), ``scan_out`` (16), ``test_mode``
+=====  =====  ====  ==============  =================================================================================================================================
+
+======  =====  ======
+Net     Layer  Shapes
+======  =====  ======
+VDD     M5     26
+VSS     M5     26
+======  =====  ======
+
+Top pins (generated by ``flow/scripts/handoff_pins.tcl``, run 07).
+
+.. Generated by flow/scripts/handoff_pins.tcl from the routed fgdmx_top
+
+=====  =====  ====  ==============  ======================================================================================================================================================================================================================================================================================================================================
+Side   Layer  Pins  Span (um)       Ports
+=====  =====  ====  ==============  ======================================================================================================================================================================================================================================================================================================================================
+West   M4     520   84.2 to 478.9   ``line0_data`` (128), ``line0_sof``, ``line0_valid``, ``line1_data`` (128), ``line1_sof``, ``line1_valid``, ``line2_data`` (128), ``line2_sof``, ``line2_valid``, ``line3_data`` (128), ``line3_sof``, ``line3_valid``
+East   M4     556   78.9 to 474.4   ``client0_data`` (128), ``client0_id`` (9), ``client0_ready``, ``client0_valid``, ``client1_data`` (128), ``client1_id`` (9), ``client1_ready``, ``client1_valid``, ``client2_data`` (128), ``client2_id`` (9), ``client2_ready``, ``client2_valid``, ``client3_data`` (128), ``client3_id`` (9), ``client3_ready``, ``client3_valid``
+North  M5     20    163.0 to 164.8  ``ring_in_data`` (8), ``ring_in_start``, ``ring_in_valid``, ``ring_out_data`` (8), ``ring_out_start``, ``ring_out_valid``
+South  M5     182   58.7 to 163.0   ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in`` (88), ``scan_out`` (88), ``test_mode``
+=====  =====  ====  ==============  ======================================================================================================================================================================================================================================================================================================================================
+
+======  =====  ======
+Net     Layer  Shapes
+======  =====  ======
+VDD     M9     37
+VSS     M9     37
+======  =====  ======
+
+Clocks
+------
+
+Both clocks enter each level at one pin. ``core_clk`` runs at 873.5 MHz
+(1.1448 ns) and ``ring_clk`` at 100 MHz, asynchronous to it. In shift mode
+both run at 100 MHz and stay unrelated.
+
+The table gives the propagated clock arrival at the level's own registers in
+func mode, with the pin driven by a ``BUFx4_ASAP7_75t_R`` and no source
+latency, and the early and late arrival at the reference register that the
+port budgets count from. At the top the registers are the top's own, since a
+partition is timed through its Liberty view. The mean leaves the partitions
+and SRAMs out, but the minimum and maximum at the top are taken over every
+clock pin that OpenSTA lists as a register, which may include them. Generated by
+``flow/scripts/handoff_tables.py``, run 07.
+
+.. Generated by flow/scripts/handoff_tables.py from the hand-off SDC runs
+
+==============  ============  ======  =========  ========  =========  ========  ===========================
+Level           Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Reference early / late (ps)
+==============  ============  ======  =========  ========  =========  ========  ===========================
+``fgdmx_port``  ``core_clk``  SS      3212       269.3     284.4      327.4     263.6 / 305.2
+``fgdmx_port``  ``ring_clk``  SS      270        139.5     142.2      144.9     132.5 / 151.9
+``fgdmx_port``  ``core_clk``  TT      3212       197.1     207.7      247.4     192.8 / 222.5
+``fgdmx_port``  ``ring_clk``  TT      270        102.6     105.0      107.3     97.9 / 112.0
+``fgdmx_port``  ``core_clk``  FF      3212       157.0     165.8      204.0     154.1 / 177.5
+``fgdmx_port``  ``ring_clk``  FF      270        83.0      85.2       87.3      79.5 / 90.8
+``fgdmx_top``   ``core_clk``  SS      6116       281.3     611.4      664.5     570.3 / 650.6
+``fgdmx_top``   ``ring_clk``  SS      278        281.3     464.9      475.5     435.4 / 494.4
+``fgdmx_top``   ``core_clk``  TT      6116       227.0     473.3      505.6     442.3 / 504.4
+``fgdmx_top``   ``ring_clk``  TT      278        227.0     352.9      363.0     330.7 / 375.1
+``fgdmx_top``   ``core_clk``  FF      6116       196.0     394.8      417.4     369.0 / 420.6
+``fgdmx_top``   ``ring_clk``  FF      278        196.0     289.6      299.3     271.5 / 307.7
+==============  ============  ======  =========  ========  =========  ========  ===========================
+
+Port budgets
+------------
+
+A budget is the time spent outside the level, counted from the reference
+latency above. Every port sees a ``BUFx4_ASAP7_75t_R`` as its driver and
+10 fF as its load. The setup uncertainty is 35 ps and the hold uncertainty
+8 ps, with 5% derates early and late on cells and nets. The minimum delay
+of every port is 0.
+
+================================================  =====  ==========  ==========
+Top port                                          Dir    func        shift
+================================================  =====  ==========  ==========
+``line<p>_data``, ``_valid``, ``_sof``            in     460 ps      4.5 ns
+``client<p>_data``, ``_id``, ``_valid``           out    570 ps      4.5 ns
+``client<p>_ready``                               in     570 ps      4.5 ns
+``ring_in_*``                                     in     4.5 ns      4.5 ns
+``ring_out_*``                                    out    4.5 ns      4.5 ns
+``scan_in``, ``scan_out`` of core chains          both   200 ps      4.5 ns
+``scan_in[79]``, ``scan_out[79]``                 both   4.5 ns      4.5 ns
+``scan_in``, ``scan_out`` 15, 31, 47, 63          both   200 ps      4.5 ns
+================================================  =====  ==========  ==========
+
+================================================  =====  ==========  ==========
+Partition port                                    Dir    func        shift
+================================================  =====  ==========  ==========
+``line_*``                                        in     600 ps      4.5 ns
+``grant_*``                                       in     700 ps      4.5 ns
+``word_*``, ``locked``                            out    700 ps      4.5 ns
+``ring_in_*``, ``ring_out_*``                     both   4.5 ns      4.5 ns
+``scan_in``, ``scan_out`` 0 to 14                 both   515 ps      4.5 ns
+``scan_in[15]``, ``scan_out[15]``                 both   4.5 ns      4.5 ns
+================================================  =====  ==========  ==========
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous. Their wire to the first
+synchronizer stage is bounded at 1,144.8 ps without clock latency, and they
+have no hold check. The two clocks cross only through synchronizers, and each
+crossing is bounded at 1,144.8 ps in both modes.
+
+Resets
+------
+
+Each reset is asserted low and asynchronously, and released through a
+two-stage synchronizer in its own domain. The exact cycles are in the
+Musi-FGDMX interface document, section Resets.
+
+=====================  ============================  ==========================================
+Reset                  Width to be sure of effect    Effect of this reset alone
+=====================  ============================  ==========================================
+``core_rst_n``         2 ``core_clk`` cycles         clears the core domain and sweeps the
+                       (2.3 ns)                      memories for 2,048 cycles. The first line
+                                                     word is taken at edge 2,051 after release.
+                                                     No word leaves and no grant is sent until
+                                                     then. Every client is removed. An
+                                                     outstanding ring request is answered
+                                                     aborted, and the ring keeps working.
+``ring_rst_n``         2 ``ring_clk`` cycles         clears the ring nodes only. Packets inside
+                       (20 ns)                       a node are lost, and an outstanding request
+                                                     is dropped without a response. The first
+                                                     ring byte is taken at edge 3, and the first
+                                                     whole request after the reset is served
+                                                     normally. Traffic is not touched.
+=====================  ============================  ==========================================
+
+A shorter pulse may or may not take effect. A reset that either side of a
+ring node sees clears both sides, so no request is carried out twice. Scan
+flops have no reset of their own, so the logic uses synchronous resets and
+the clocks must run during a reset.
+
+Scan
+----
+
+Scan is full and every chain holds flops of one clock domain. In shift mode
+``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
+``test_mode`` holds every clock gate open, and it must stay high between
+shifts as well. In func both must be low. Each chain inverts what it passes
+on at some flops, and ``LEVEL_scan_chains.json`` gives for every chain its
+flops in order, the flops that capture the scan input inverted, and whether
+``scan_out`` gives the input back inverted.
+
+At the top, bits ``16p`` to ``16p+15`` of ``scan_in`` and ``scan_out`` pass
+through partition p, and bits 64 to 87 are the top's own chains. Generated by
+``flow/scripts/handoff_tables.py``, run 07.
+
+.. Generated by flow/scripts/handoff_tables.py from the scan chain reports
+
+==============  ============  ========================================================================================================================================================  =====  ======
+Level           Clock         Chains                                                                                                                                                    Count  Length
+==============  ============  ========================================================================================================================================================  =====  ======
+``fgdmx_port``  ``core_clk``  0                                                                                                                                                         1      142
+``fgdmx_port``  ``core_clk``  1 to 2, 4 to 5, 7 to 8, 10 to 11                                                                                                                          8      216
+``fgdmx_port``  ``core_clk``  3, 6, 9, 12                                                                                                                                               4      217
+``fgdmx_port``  ``core_clk``  13 to 14                                                                                                                                                  2      232
+``fgdmx_port``  ``ring_clk``  15                                                                                                                                                        1      270
+``fgdmx_top``   ``core_clk``  0, 16, 32, 48                                                                                                                                             4      142
+``fgdmx_top``   ``core_clk``  1 to 2, 4 to 5, 7 to 8, 10 to 11, 17 to 18, 20 to 21, 23 to 24, 26 to 27, 33 to 34, 36 to 37, 39 to 40, 42 to 43, 49 to 50, 52 to 53, 55 to 56, 58 to 59  32     216
+``fgdmx_top``   ``core_clk``  3, 6, 9, 12, 19, 22, 25, 28, 35, 38, 41, 44, 51, 54, 57, 60                                                                                               16     217
+``fgdmx_top``   ``core_clk``  13 to 14, 29 to 30, 45 to 46, 61 to 62                                                                                                                    8      232
+``fgdmx_top``   ``ring_clk``  15, 31, 47, 63, 79                                                                                                                                        5      270
+``fgdmx_top``   ``core_clk``  64                                                                                                                                                        1      118
+``fgdmx_top``   ``core_clk``  65                                                                                                                                                        1      119
+``fgdmx_top``   ``core_clk``  66 to 69, 71 to 74, 76 to 78, 80, 82 to 85                                                                                                                16     277
+``fgdmx_top``   ``core_clk``  70, 75, 81, 86                                                                                                                                            4      278
+``fgdmx_top``   ``core_clk``  87                                                                                                                                                        1      325
+==============  ============  ========================================================================================================================================================  =====  ======
+
+.. fgdmx_port: 3472 flops on the chains, longest 270
+.. fgdmx_top: 20264 flops on the chains, longest 325
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS`` at 0.7 V typical. The top's grid has
+pairs of 1.6 um M8 straps every 5.31 um east to west and pairs of 2.0 um M9
+straps every 6.25 um north to south, and its supply pins are on M9. It must
+be fed at bumps of 16 um on a 25 um grid with VDD and VSS in a checkerboard,
+so that each rail has a bump every 50 um in rows and columns, with the
+columns centred on the M9 pairs. The partition's pins are on M5, and the top
+joins them.
+
+The specification's static drop of 2.5% a rail is shared between the levels,
+because a cell in a partition sees both drops.
+
+=========  =====  ===============================  ======
+Level      Share  Static drop                      Run
+=========  =====  ===============================  ======
+Partition  0.5%   0.34% on both rails              run 07
+Top        2.0%   VDD 1.57%, VSS 1.55%             run 07
+=========  =====  ===============================  ======
+
+Both drop figures are estimates. They take the SRAM power from the
+specification's figures per macro (6 mW per ``fakeram_256x128``, 3 mW per
+``fakeregfile_128x64``, 2 mW per ``fakeram7_256x32`` and 4 mW per
+``fakeram7_2048x39``), because the macros have abstract, typical-only models.
+The power of the design at TT is in ``build/reports/idle_power.txt`` and
+``build/reports/sram_power.txt`` (``make reports``).

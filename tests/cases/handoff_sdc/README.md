@@ -1,0 +1,5 @@
+# Bad case of the hand-off SDC comparison
+
+`shifted` is a slack table of the routed partition (func, SS) whose hand-off
+copy has the hold slack of `word_valid` 0.02 ps off, twice the tolerance.
+`make handoff-sdc` requires `handoff_sdc_compare.py` to fail on it.
