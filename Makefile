@@ -3,12 +3,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
-# One stage at a time, so that the tools never use more than TOP_CORES threads.
-# Each level's thread count is fixed, since results change with it: the top's
-# detailed route took 63 minutes at 6 threads (run 06).
+# One stage of a level at a time, at 8 threads; make signoff runs the other
+# level's work and the checks beside it (below). Each level's thread count is
+# fixed, since results change with it: the top's detailed route took 63
+# minutes at 6 threads (run 06) and 45 at 8 (run 07).
 .NOTPARALLEL:
 
-export NUM_CORES := 6
+export NUM_CORES := 8
 TOP_CORES := 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
@@ -56,7 +57,7 @@ TOP_ECO_MARGINS := HOLD_MARGIN_PS=6 SLEW_MARGIN_PCT=30
 
 PORT_ENV := $(PORT_MARGINS) DESIGN=fgdmx_port BUILD_DIR=$(PORT) LEVEL_DIR=$(FLOW_DIR)/fgdmx_port \
   SDC_FILE=$(SDC_PORT) MACROS="$(PORT_MACROS)" HARD_BLOCKS= DONT_USE_CELLS="$(PLACE_DONT_USE)"
-TOP_ENV := $(TOP_MARGINS) DESIGN=fgdmx_top BUILD_DIR=$(TOP) LEVEL_DIR=$(FLOW_DIR)/fgdmx_top \
+TOP_ENV := $(TOP_MARGINS) CLOCK_WIRE_LAYER=M7 DESIGN=fgdmx_top BUILD_DIR=$(TOP) LEVEL_DIR=$(FLOW_DIR)/fgdmx_top \
   SDC_FILE=$(SDC_TOP) MACROS="$(TOP_MACROS)" HARD_BLOCKS=fgdmx_port ABSTRACT_DIR=$(PORT)/abstract \
   BLOCK_POWER=$(PORT)/reports/4_place_power_mw.txt DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
@@ -66,7 +67,7 @@ ECO_ROUNDS ?= 1
 STAGE_TCL := flow/scripts/setup.tcl
 BACK_END_TCL := flow/scripts/corners.tcl flow/scripts/corner_report.tcl
 
-.PHONY: platform place final signoff handoff own-checks \
+.PHONY: platform place final signoff own-checks \
   synth-port floorplan-port pdn-port place-port scan-port cts-port route-port eco-port finish-port abstract-port \
   synth-top floorplan-top pdn-top place-top scan-top cts-top route-top eco-top finish-top abstract-top
 
@@ -120,7 +121,7 @@ route-port: cts-port
 
 eco-port: route-port
 	@$(STAGE) $(PORT)/7_eco.odb $(PORT)/logs/7_eco.log \
-	  $(PORT)/7_route.odb $(SDC_PORT) $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
+	  $(PORT)/7_route.odb $(SDC_PORT) $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl flow/scripts/7_eco_extract.tcl \
 	  -- env $(PORT_ENV) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/7_eco.tcl
 
 finish-port: eco-port
@@ -180,12 +181,12 @@ route-top: cts-top
 
 # The top's ECO swaps cell flavours only, which needs no new routing. A
 # round with rerouting did not serve at this size: every net rerouted took
-# over an hour (run 06), and with only the changed nets unrouted the router's
-# first pass stood at 577,195 markers after 11 minutes (run 07).
+# over an hour (run 06), and with only the changed nets unrouted each of the
+# router's first three passes still visits the whole die (20 minutes each).
 eco-top: route-top
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
 	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
-	  flow/scripts/7_eco_swap.tcl \
+	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_swap.tcl \
 	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=0 \
 	  bash -c "$(OPENROAD_TOP) flow/scripts/7_eco.tcl && $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl"
 
@@ -197,17 +198,41 @@ finish-top: eco-top finish-port
 	  -- env $(TOP_ENV) BLOCK_GDS=$(PORT)/8_final.gds BLOCK_CHAINS=$(PORT)/reports/8_final_chains.json \
 	  $(OPENROAD_TOP) flow/scripts/8_finish.tcl
 
-# Sign-off of both levels, the partition first, since the top's check of its
-# levels reads the partition's run. Both run whatever the other's verdict.
+# Sign-off of both levels and the project's own checks, from an empty build/
+# in about four hours. Independent work runs side by side: the top's synthesis
+# beside the partition's flow, the partition's sign-off and four-state netlist
+# run beside the top's flow (8 threads), and the top's four-state netlist run
+# (about 70 minutes on one thread) beside the top's sign-off. The top's check
+# of its levels reads the partition's run, so the top waits for it. Every part
+# runs whatever the others give, and the target fails if any failed. Logs of
+# the parts in the background go to build/logs/.
 # SIGNOFF_FLAGS passes options such as --record (figures into runs/signoff.csv).
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES := 4
+LOGS := $(BUILD)/logs
 
-signoff: final
-	@status=0; \
-	signoff run $(SIGNOFF_FLAGS) signoff/fgdmx_port.toml --out $(SIGNOFF_OUT)/fgdmx_port || status=1; \
+signoff:
+	@mkdir -p $(LOGS); status=0; \
+	$(MAKE) --no-print-directory platform || exit 1; \
+	$(MAKE) --no-print-directory synth-top >$(LOGS)/synth-top.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory abstract-port || status=1; \
+	wait $$synth || { cat $(LOGS)/synth-top.log; status=1; }; \
+	signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/fgdmx_port.toml --out $(SIGNOFF_OUT)/fgdmx_port \
+	  >$(LOGS)/signoff-port.log 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory check-xprop-port-net >$(LOGS)/check-xprop-port-net.log 2>&1 & xprop_port=$$!; \
+	$(MAKE) --no-print-directory finish-top || status=1; \
+	$(MAKE) --no-print-directory check-xprop-top-net >$(LOGS)/check-xprop-top-net.log 2>&1 & xprop_top=$$!; \
+	port_status=0; wait $$port || port_status=1; \
+	cat $(LOGS)/signoff-port.log; [ $$port_status = 0 ] || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/fgdmx_top.toml --out $(SIGNOFF_OUT)/fgdmx_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	for check in check-floorplan check-slvt check-flat check-skew check-scan check-xprop-rtl check-power; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	for job in "$$xprop_port check-xprop-port-net" "$$xprop_top check-xprop-top-net"; do \
+	  set -- $$job; job_status=0; wait $$1 || job_status=1; cat $(LOGS)/$$2.log; \
+	  [ $$job_status = 0 ] || { echo "own-checks: $$2 FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 
@@ -217,12 +242,11 @@ abstract-top: finish-top
 	  $(TOP)/8_final.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) flow/scripts/abstract.tcl flow/scripts/abstract.sh \
 	  -- env $(TOP_ENV) OPENROAD="$(OPENROAD_TOP)" flow/scripts/abstract.sh
 
-# Hand-off views of both levels
-handoff: abstract-port abstract-top
-	flow/scripts/handoff.sh $(BUILD)/handoff
-
 # The project's own checks of the final layouts
 include flow/checks.mk
+
+# Hand-off views and the deliverable reports
+include flow/handoff.mk
 
 # Continuous integration
 -include flow/ci.mk

@@ -11,7 +11,8 @@ SIGNED := $(SIGNOFF_OUT)
 FLAT_INPUTS := $(SIGNED)/fgdmx_top/layout/final.v $(SIGNED)/fgdmx_port/layout/final.v \
   $(SIGNED)/fgdmx_top/parasitics/CORNER.spef $(SIGNED)/fgdmx_port/parasitics/CORNER.spef
 
-.PHONY: own-checks check-floorplan check-slvt check-flat check-skew check-scan check-xprop check-power
+.PHONY: own-checks check-floorplan check-slvt check-flat check-skew check-scan check-xprop check-xprop-rtl \
+  check-xprop-port-net check-xprop-top-net check-power
 
 own-checks: final
 	@status=0; \
@@ -59,13 +60,24 @@ check-scan:
 
 check-xprop:
 	status=0; \
+	for check in check-xprop-rtl check-xprop-port-net check-xprop-top-net; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+check-xprop-rtl:
+	status=0; \
 	tests/xprop/xprop.py --level fgdmx_top --rtl rtl --out $(CHECKS_OUT)/xprop_top_rtl || status=1; \
 	tests/xprop/xprop.py --level fgdmx_port --rtl rtl --out $(CHECKS_OUT)/xprop_port_rtl || status=1; \
-	tests/xprop/xprop.py --level fgdmx_port --netlist $(PORT)/8_final.odb --out $(CHECKS_OUT)/xprop_port_net || status=1; \
-	tests/xprop/xprop.py --level fgdmx_top --netlist $(TOP)/8_final.odb $(PORT)/8_final.odb --timeout 10800 \
-	  --out $(CHECKS_OUT)/xprop_top_net || status=1; \
 	CHECKS_BUILD=$(CHECKS_OUT) tests/xprop/run_cases.sh || status=1; \
 	exit $$status
+
+check-xprop-port-net:
+	tests/xprop/xprop.py --level fgdmx_port --netlist $(PORT)/8_final.odb --out $(CHECKS_OUT)/xprop_port_net
+
+check-xprop-top-net:
+	tests/xprop/xprop.py --level fgdmx_top --netlist $(TOP)/8_final.odb $(PORT)/8_final.odb --timeout 10800 \
+	  --out $(CHECKS_OUT)/xprop_top_net
 
 check-power:
 	status=0; \

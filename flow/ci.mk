@@ -5,14 +5,14 @@ CI_OUT := build/ci
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 PORT_SETTINGS := $(wildcard flow/fgdmx_port/*.tcl flow/fgdmx_port/*.mk)
 
-.PHONY: ci ci-bench ci-faults ci-design ci-flow ci-early ci-floorplan ci-floorplan-cases
+.PHONY: ci ci-bench ci-faults ci-design ci-flow ci-early ci-floorplan ci-floorplan-cases ci-mutant-proofs ci-xprop-synth
 
 # The bench takes about as long as the flow, so it runs beside it
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-bench >$(CI_OUT)/bench.log 2>&1 & bench=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory -k ci-design ci-flow ci-early ci-floorplan ci-floorplan-cases || status=$$?; \
+	$(MAKE) --no-print-directory -k ci-design ci-mutant-proofs ci-flow ci-xprop-synth ci-early ci-floorplan ci-floorplan-cases || status=$$?; \
 	bench_status=0; \
 	wait $$bench || bench_status=$$?; \
 	cat $(CI_OUT)/bench.log; \
@@ -33,6 +33,10 @@ ci-faults:
 	signoff run signoff/fgdmx_top.toml --only faults -j 4 --out $$out/faults; \
 	status=$$?; rm -rf $$out; exit $$status
 
+# Proofs that the surviving mutants change no output, with their bad cases
+ci-mutant-proofs:
+	python3 tests/mutants/prove.py --out $(CI_OUT)/mutant_proofs
+
 ci-design:
 	signoff run signoff/fgdmx_port.toml --only lock,design --out $(CI_OUT)/design_port
 
@@ -46,6 +50,13 @@ ci-flow: place-port synth-top
 	@if grep -H -E 'STA-0(35[0-9]|36[0-9]|471)' $(PORT)/logs/2_floorplan.log $(PORT)/logs/3_pdn.log $(PORT)/logs/4_place.log; then \
 	  echo "ci: the SDC names something that the design does not have"; exit 1; \
 	fi
+
+# Four-state runs on both levels' synthesized netlists, which show an unknown
+# that a mapping keeps from power-up in about two minutes
+ci-xprop-synth: ci-flow
+	tests/xprop/xprop.py --level fgdmx_port --netlist $(PORT)/synth/1_2_yosys.v --out $(CI_OUT)/xprop_port_synth
+	tests/xprop/xprop.py --level fgdmx_top --netlist $(TOP)/synth/1_2_yosys.v $(PORT)/synth/1_2_yosys.v \
+	  --out $(CI_OUT)/xprop_top_synth
 
 # Constraints of both levels before routing
 ci-early: ci-flow

@@ -324,6 +324,22 @@ puts [exec head -n 30 $reports/5_scan_chains.txt]
 # scan_en loads every flop, and test_mode every clock gate. The SDC holds both
 # at 0, and repair_design leaves a constant net alone, so they are freed for
 # the repair to get their buffer trees (run 04's top left test_mode at 0.74 ns).
+# Port buffers of the test inputs
+# buffer_ports leaves inputs under case analysis alone, so these ports drove
+# their loads straight from the SDC's driving cell (run 07's top: test_mode
+# with 62 fF over 100 um read 0.3193 ns at SS against 0.32 ns). Each gets a
+# strong buffer at its pin, and the repair below builds the tree behind it.
+foreach name {scan_en test_mode} {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_vt -net [[$bterm getNet] getName] -location $location \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port_net
+}
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design

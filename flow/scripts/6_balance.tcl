@@ -430,6 +430,36 @@ foreach clock [all_clocks] {
     set before [late_arrival $pin]
     set box [$iterm getBBox]
     set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+
+    # Tap buffer at the pin
+    # A block clock pin (13 fF) at the end of a long tree wire read up to 86
+    # ps later on the placement estimate than once extracted (run 07,
+    # u_port0/ring_clk). Each pin gets a buffer of its own beside it, and the
+    # steps below work on that buffer's input. Where the legalizer finds no
+    # site within 20 um of the pin (a pin over the core's edge), the tap comes
+    # out again and the steps work on the pin.
+    set feed [$iterm getNet]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$primary_vt -load_pins $pin -location $location \
+      -buffer_name block_clock_tap -net_name block_clock_tap_net
+    detailed_placement
+    estimate_parasitics -placement
+    set tap_net [$iterm getNet]
+    set tap [[$tap_net getFirstOutput] getInst]
+    lassign [center [$tap getBBox]] tap_x tap_y
+    set tap_distance [expr { (abs($tap_x / double($dbu) - [lindex $location 0]) + abs($tap_y / double($dbu) - [lindex $location 1])) }]
+    if { $tap_distance > 20.0 } {
+      $iterm disconnect
+      $iterm connect $feed
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+      estimate_parasitics -placement
+      set tap_name [format "none (%.0f um away)" $tap_distance]
+      set tap_input $pin
+    } else {
+      set tap_name [$tap getName]
+      set iterm [$tap findITerm A]
+      set tap_input [inst_pin $tap A]
+    }
     # A pin later than its target is fed one level further up the tree, up to
     # three levels, while that brings it nearer (run 06: u_port3/ring_clk 102
     # ps late). A tree buffer left without load then comes out.
@@ -457,6 +487,7 @@ foreach clock [all_clocks] {
       if { [output_loads $feed] == 0 } {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $feed
+        estimate_parasitics -placement
       }
       incr raised
     }
@@ -467,7 +498,7 @@ foreach clock [all_clocks] {
     while { [late_arrival $pin] < $target - 8.0 && $added < 16 } {
       set early_by [expr { $target - [late_arrival $pin] }]
       set feed [$iterm getNet]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -load_pins $pin -location $location \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -load_pins $tap_input -location $location \
         -buffer_name block_clock_delay -net_name block_clock_delay_net
       detailed_placement
       estimate_parasitics -placement
@@ -483,8 +514,8 @@ foreach clock [all_clocks] {
       }
       incr added
     }
-    puts $channel [format "%s/%s: pin at %.1f ps, %d port registers' mean %.1f ps (all %.1f ps), target %.1f ps; %d levels up, %d buffers, now %.1f ps" \
-      [$inst getName] $clock_name $before [llength $times] $mean $level_mean $target $raised $added [late_arrival $pin]]
+    puts $channel [format "%s/%s: pin at %.1f ps, %d port registers' mean %.1f ps (all %.1f ps), target %.1f ps; tap %s, %d levels up, %d buffers, now %.1f ps" \
+      [$inst getName] $clock_name $before [llength $times] $mean $level_mean $target $tap_name $raised $added [late_arrival $pin]]
   }
 }
 close $channel

@@ -10,11 +10,16 @@ read_constraints
 set block [ord::get_db_block]
 
 # Parasitics as sign-off extracts them, one file for every corner
-proc extract { spef } {
-  global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+# The extraction runs in a session of its own. It rewrites every net's wiring
+# in place and drops the router's patches, and a detailed route that then
+# keeps the untouched nets stands on that damaged wiring (run 07's round on
+# the top reached 577,195 markers in its first pass).
+set extract_script [file join [file dirname [info script]] 7_eco_extract.tcl]
+
+proc extract { db spef } {
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init -threads [ord::thread_count] \
+    $::extract_script \
+    >@ stdout 2>@ stderr
   foreach corner {ss ff tt} {
     read_spef -corner $corner $spef
   }
@@ -165,7 +170,7 @@ proc nets_in_messages { block log } {
   return [dict values $nets]
 }
 
-extract $out/7_eco_before.spef
+extract $out/7_route.odb $out/7_eco_before.spef
 set report $reports/7_eco.txt
 set channel [open $report w]
 fconfigure $channel -buffering line
@@ -284,13 +289,13 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
   global_connect
 
   # Detailed route
-  # With only the touched nets unrouted, the router has stopped on its
-  # connectivity check on nets that the round had not touched, and on the
-  # partition its first pass stood at 258,036 markers halfway. So by default
-  # every net loses its wires and is routed again in its old guides.
-  # ECO_REROUTE=touched tries the touched nets first, then the nets that the
-  # router's errors name. Only if every attempt fails does the routed database
-  # go on unchanged.
+  # ECO_REROUTE=touched keeps the wiring of every net that the round left
+  # alone, and the router's first three passes route only the nets without
+  # wires. Each of those passes still visits the whole die, about 20 minutes
+  # on the top at 6 threads. If the router stops, the nets that its errors name
+  # lose their wires too, and then every net is routed again in its old
+  # guides. The default, all, starts with that last attempt. Only if every
+  # attempt fails does the routed database go on unchanged.
   set attempts {touched named all}
   set first [expr { [info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all" }]
   if { [lsearch -exact $attempts $first] < 0 } {
@@ -348,10 +353,9 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
   }
   close $drc
 
-  # Written ahead of the extraction, which drops the router's patches
   write_db $out/7_eco.odb
   set written 1
-  extract $out/7_eco_after.spef
+  extract $out/7_eco.odb $out/7_eco_after.spef
   set figures [measure]
   puts $channel [describe "after round $rounds" $figures]
   puts $channel [format "round %d: %d router markers, %.1f min" $rounds $markers \
@@ -365,8 +369,7 @@ puts $channel [format "stage time %.1f min" [expr { ([clock seconds] - $start) /
 close $channel
 puts [exec cat $report]
 
-# Without a routed round the routed database goes on as it is: written again
-# from this session it would lose the router's patches to the extraction.
+# Without a routed round the routed database goes on as it is
 if { !$written } {
   file copy -force $out/7_route.odb $out/7_eco.odb
 }

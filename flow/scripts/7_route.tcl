@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $out/6_cts.odb
 read_corners {ss ff}
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer [clock_wire_layer]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints

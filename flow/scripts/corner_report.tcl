@@ -25,7 +25,7 @@ if { $routed } {
   file delete $spef
   set parasitics "extracted"
 } else {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer [clock_wire_layer]
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

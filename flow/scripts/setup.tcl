@@ -70,12 +70,21 @@ proc read_design { db_file corner } {
   read_timing $corner
 }
 
+# Layer whose resistance and capacitance stand for the clock wires before
+# routing. The platform's own figure (51 ohm/um) is for M1-M3. The partition's
+# tree runs on M5. The top's extracted tree of run 07 read its registers at
+# 652 ps mean at SS, where an M5 estimate read 733 ps and an M7 one 643 ps,
+# because the router gives the clock nets double spacing (0.11 to 0.14 fF/um
+# extracted), so the top takes M7.
+proc clock_wire_layer { } {
+  return [expr { [info exists ::env(CLOCK_WIRE_LAYER)] ? $::env(CLOCK_WIRE_LAYER) : "M5" }]
+}
+
 proc read_constraints { } {
   global platform
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
-  # The platform's clock wire estimate (51 ohm/um) is for M1-M3: the tree runs on M5
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer [clock_wire_layer]
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -1,0 +1,7 @@
+# Parasitics of a routed database, run apart from the ECO session
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
