@@ -120,7 +120,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="proofs or bad cases by name")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
-    out = pathlib.Path(args.out)
+    out = pathlib.Path(args.out).resolve()
 
     failures = 0
     for name, proof in PROOFS.items():
