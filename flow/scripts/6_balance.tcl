@@ -455,6 +455,11 @@ foreach clock [all_clocks] {
       estimate_parasitics -placement
       set tap_name [format "none (%.0f um away)" $tap_distance]
       set tap_input $pin
+      # Delay buffers then go beside the net's driver, since the legalizer
+      # takes a buffer at the pin just as far (run 08: u_port3/core_clk 41 ps
+      # early, its one buffer undone).
+      lassign [center [[[$feed getFirstOutput] getInst] getBBox]] driver_x driver_y
+      set location [list [expr { $driver_x / double($dbu) }] [expr { $driver_y / double($dbu) }]]
     } else {
       set tap_name [$tap getName]
       set iterm [$tap findITerm A]

@@ -142,9 +142,24 @@ foreach item $sram_clocks {
 # Lone sinks
 # The tree builder hangs a register far from every cluster straight on a trunk
 # net (run 04: 153 ps of slew at a reset synchronizer in the top's head, 90 um
-# from its driver). Each register over 40 um from its driver gets a buffer of
-# its own beside it.
+# from its driver). Such a register moves to the nearest leaf of its own tree
+# whose driver lies within 40 um. Only where there is none does it get a
+# buffer of its own beside it, which clocks it a buffer's delay late (run 08:
+# two of the partition's word registers 76 ps after the mean at SS).
 set lone_limit [expr { 40 * $dbu }]
+proc tree_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    if { $up == "NULL" } {
+      return $net
+    }
+    set net $up
+  }
+}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
@@ -163,6 +178,25 @@ foreach pin [all_registers -clock_pins] {
   lassign [center [[$driver getInst] getBBox]] driver_x driver_y
   set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
   if { $distance <= $lone_limit } {
+    continue
+  }
+  set nearest {}
+  foreach leaf [tree_leaves [tree_root $net]] {
+    set leaf_driver [$leaf getFirstOutput]
+    if { $leaf == $net || $leaf_driver == "NULL" } {
+      continue
+    }
+    lassign [center [[$leaf_driver getInst] getBBox]] leaf_x leaf_y
+    set leaf_distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+    if { $nearest == {} || $leaf_distance < [lindex $nearest 0] } {
+      set nearest [list $leaf_distance $leaf]
+    }
+  }
+  if { $nearest != {} && [lindex $nearest 0] <= $lone_limit } {
+    $iterm disconnect
+    $iterm connect [lindex $nearest 1]
+    puts [format "%s on %s, %.1f um from its driver: moved to %s, %.1f um away" [$inst getName] [$net getName] \
+      [expr { double($distance) / $dbu }] [[lindex $nearest 1] getName] [expr { double([lindex $nearest 0]) / $dbu }]]
     continue
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -load_pins $pin \

@@ -38,10 +38,17 @@ exec $::env(PYTHON_EXE) [file join [file dirname [info script]] route_image.py] 
   $reports/7_route_congestion.png --lef {*}$lefs --congestion $reports/7_route_congestion.rpt >@ stdout 2>@ stderr
 
 # Repair on global-route parasitics
+# scan_en and test_mode are freed from their case analysis for the repair,
+# which leaves a constant net alone: run 08's top came out of routing with
+# 543 scan-enable pins up to 0.509 ns, where the scan stage had repaired them
+# on the placement estimate only.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
