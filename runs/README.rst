@@ -20,11 +20,15 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 06   2579fb7  fgdmx_top   route         -3.7       -3.7     -18.2    0         0      4,624
 07   cd47cf1  fgdmx_port  signoff       +86.3      0        +10.8    0         0      2,434
 07   cd47cf1  fgdmx_top   signoff       +11.9      0        +8.5     0         0      4,679
+08   e9686aa  fgdmx_port  signoff       +37.2      0        +10.1    0         0      2,401
+08   e9686aa  fgdmx_top   signoff       +8.8       0        +6.0     0         0      4,684
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
 database finished without the ECO stage and judged by a full signoff run.
-Run 07 rebuilt only the top; its partition is run 06's, signed off again. From run 04 on, WNS and hold are
+Run 07 rebuilt only the top; its partition is run 06's, signed off again.
+Run 08 is one make signoff from an empty build; neither level is signed off
+(partition port skew, top slew). From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

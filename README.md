@@ -12,11 +12,14 @@ partition `fgdmx_port` is hardened once and placed four times in the top
 
 ![Routed top level, run 07](runs/img/07_fgdmx_top_final.png)
 
-Both levels are **signed off**: `signoff run` says SIGNOFF PASS on every
-check of the partition `fgdmx_port` (28 checks) and of the top `fgdmx_top`
-(30 checks), on the layouts that `make final` builds (run 07, flow of commit
-cd47cf1). The project's own checks and their misses are listed below and in
-`signoff/pending`.
+The design is **not signed off** at its present RTL. Run 07 (RTL 3d27555,
+flow cd47cf1) passed every check of `signoff run` at both levels, but the
+ring node has changed since (below), and run 08, one `make signoff` from an
+empty build of commit e9686aa, failed signoff's port skew at the partition
+(76.3 ps at SS against 57.2 ps) and its slew limit at the top (0.509 ns on
+the scan-enable tree against 0.32 ns). Commit 735c72c has the fixes for both,
+each shown on a partial rebuild but not yet in a full run. The project's own
+checks and every miss are listed below and in `signoff/pending`.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -35,7 +38,9 @@ and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names.
+on the RTL and flow of the commits that its record names. The table keeps
+the signed-off layouts of run 07; run 08, on the present RTL and not signed
+off, is in `runs/08_clean_run.rst`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -56,37 +61,52 @@ on the RTL and flow of the commits that its record names.
 ## Using it
 
 The project needs the installed tools OpenROAD, OpenSTA, Yosys with
-read_slang, Verilator, KLayout's Python module and OpenROAD-flow-scripts in
-`$FLOW_HOME`, and the sign-off command `signoff`, which judges every level.
+read_slang, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout's
+Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every level.
 `build/` holds every result and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, the partition's flow through placement, `signoff run --early` at both levels, and the floorplan check with its bad cases |
+| `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, proofs of the surviving mutants, the partition's flow through placement, four-state runs on both synthesized netlists, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
-| `make signoff` | `make final`, a full `signoff run` of both levels, then `make own-checks` |
+| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (about four hours on 15 cores); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels in `build/handoff` |
+| `make handoff` | each level's routed database, GDS, LEF, Liberty and SPEF per corner, netlist, scan chains and stand-alone SDC per mode and corner in `build/handoff`, with a manifest of sizes and checksums (`doc/integration.rst`) |
+| `make reports` | after `make signoff`: SLVT count, idle power beside signoff's power figure, SRAM power estimates and clock arrival per register group, in `build/reports` |
 | `make synth-port`, `place-port`, `scan-port`, `cts-port`, `route-port`, `finish-port`, `abstract-port` | one stage of the partition; the same with `-top` |
 
 The specification is `doc/spec.rst`, the pins and registers are in
-`doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
+`doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
+what chip integration needs is in `doc/integration.rst`. The bench and its
+surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- The project's flat timing across both levels misses setup by 3.6 ps
-  (client0_ready into u_merge0.buffer, which the top alone passes), and its
-  cross-level skew check finds 513 of 980 port paths beyond its 35 ps at SS
-  (run 07): the partitions' clock pins are balanced on the placement
-  estimate of the top's clock wires, which is about 12% slower than the
-  extracted tree. One bad case of the flat check (slow_grant_wire) no longer
-  fails on run 07's layout and stays in as a listed miss.
-- The gate-level four-state runs fail at both levels from four-state
-  pessimism of one mapped flop in the partition
-  (`u_ring_node.request_toggle`); the RTL passes, and the reason is in
-  `signoff/pending`. The top's run was not traced to that flop.
-- At the top the ECO stage only swaps cell flavours (no reroute): a reroute
-  of the changed nets did not converge there, and a full reroute takes over
-  an hour.
-- The top's own logic is 2.2 times its estimate of 13,000 instances, mostly
-  the merge buffers (run 01).
+- Run 08 (one `make signoff` of commit e9686aa from an empty build) is not
+  signed off: the partition's port skew read 76.3 ps at SS against 57.2 ps
+  (two registers with a lone-sink buffer of their own), and the top's slew
+  0.509 ns on the scan-enable tree against 0.32 ns (the route stage's repair
+  left the constant net alone). Both fixes are in 735c72c and have been
+  shown on partial rebuilds only. A clean run of that commit is next.
+- The project's cross-level skew check finds 386 of 980 port paths beyond
+  its 35 ps at SS in run 08 (513 in run 07), and flat timing misses hold by
+  2.9 ps at FF (setup now passes at +11.0 ps). The top's clock wires are now
+  estimated on M7, which tracks the extracted tree's mean within 6 ps, but
+  the partition pins and the merge slices still land up to about 30 ps off
+  their targets once extracted. The records are `runs/08_clean_run.rst` and
+  `signoff/pending`.
+- The top's ECO stage swaps cell flavours only. The cause of its failed
+  incremental route (an extraction in the same session rewrote every wire)
+  is fixed, but a round of the router still visits the whole die three
+  times, about an hour, and on the partition a route of the touched nets
+  alone stopped on pin access. A metal ECO of the top that converges in
+  minutes is still open.
+- Mutants 7, 94 and 107 of the top's draw survive on arguments only
+  (`tb/README.md`); 11, 28 and 100 are proved to change no output that the
+  interface defines.
+- Release 1.0 waits for a signed-off run; the hand-off scripts, the
+  integration notes and the report generators are in place and were tried on
+  run 07's databases.
+- The top's own logic is 2.4 times its estimate of 13,000 instances, mostly
+  the merge buffers (runs 01 and 07; see the specification's planned and
+  measured size).
