@@ -159,9 +159,8 @@ The project's own checks
 Run on run 08's final layouts and signoff's SPEF. The make run had reached
 the bad cases of flat timing when this record was written, so skew, scan and
 idle power were also run beside it with the same commands and inputs, into
-a folder of their own; the bad cases of flat timing, skew, scan and idle
-power had not run on this layout by then, and the make run's flat timing
-gave the same figures as ours.
+a folder of their own; the make run's flat timing and skew later gave the
+same figures as ours, with their bad cases (below).
 
 =======================  =====================================  =====================================
 Check                    run 07                                 run 08
@@ -190,6 +189,33 @@ partitions. Both are fixed in 735c72c. What remains after those two is the
 estimate's error on the tap nets and the merge slices (up to about 45 ps on
 the ``u_port0`` paths at SS), so the skew check is not expected to pass on
 the next run either.
+
+The tool's verdict lines and the own scripts' lines of run 08 (``make
+signoff`` log, and our runs beside it for skew, scan and idle power):
+
+.. code-block:: text
+
+    SIGNOFF FAIL fgdmx_port (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fgdmx_top (not signed off): 28 passed; failed: electrical, levels; not applicable: frozen, antenna, rebuilt, record
+    FLOORPLAN PASS
+    floorplan_cases: all 9 cases failed as they should
+    SLVT PASS: 0 SLVT instances (0 in build/fgdmx_port/8_final.v; 0 in build/fgdmx_top/8_final.v)
+    slvt_cases: all 4 cases failed as they should
+    FLAT TIMING FAIL: worst slack (ps) func/SS setup +11.0 hold +25.2, func/FF hold -2.9, shift/SS setup +45.9 hold +33.3, shift/FF hold +2.1; propagated clocks, SPEF
+    case grant_pin_series: fails on func SS setup u_port2 as it should (+43.9 ps clean, -7208.3 ps here)
+    case slow_grant_wire: did not fail on func SS setup u_port2 (exit 1, +43.9 ps passes)
+    PORT SKEW FAIL: SS 980 paths, -121.5 to +106.9 ps, 386 over; FF 980 paths, -71.6 to +40.0 ps, 64 over (limit +-35 ps)
+    case late_port_clock: fails on SS top -> u_port0 (core_clk) as it should (0 over the limit clean, 24 over the limit here)
+    SCAN PASS fgdmx_port: 16 of 16 chains shift as expected (report and trace), 3472 flops, longest 270, 334 cycles
+    SCAN PASS fgdmx_top: 88 of 88 chains shift as expected (report and trace), 20264 flops, longest 325, 389 cycles
+    XPROP PASS fgdmx_port netlist: 6518 samples, 0 unknown, 6 ring responses, 10 client words, ID 46470200, STATUS 00000001
+    XPROP PASS fgdmx_top netlist: 8817 samples, 0 unknown, 7 ring responses, 9 client words, ID 46470100, STATUS 0000000f
+    POWER PASS: standard cells at TT, idle 4.84 mW against full load 49.85 mW (9.7%, limit 15%), partitions 9.0%; SRAM 168 mW by the specification's estimates, not included
+
+The flat-timing bad case ``slow_grant_wire`` again does not fail (u_port2's
+grant wire is short on this layout too) and stays in as a listed miss, as in
+run 07. The bad cases of scan, four-state on RTL and idle power had not run
+on this layout when the session ended.
 
 Not done in this run
 --------------------

@@ -38,9 +38,14 @@ and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names. The table keeps
-the signed-off layouts of run 07; run 08, on the present RTL and not signed
-off, is in `runs/08_clean_run.rst`.
+on the RTL and flow of the commits that its record names: run 06 is commit
+2579fb7, run 07 is cd47cf1 (RTL 3d27555; its partition is run 06's), and run
+08 is e9686aa (present RTL). The table keeps the signed-off layouts of run 07.
+Run 08 is not signed off: partition setup +37.2 ps and hold +10.1 ps, top
+setup +8.8 ps and hold +6.0 ps, but partition port skew 76.3 ps (limit 57.2)
+and top slew 0.509 ns (limit 0.32) fail (`runs/08_clean_run.rst`). Every row
+that run 08 does not meet, and every own check that fails, is under Open
+items below.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
