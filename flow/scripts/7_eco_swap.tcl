@@ -5,7 +5,9 @@
 #   - a pin over its slew limit gets an LVT driver;
 #   - a hold endpoint under the level's margin gets RVT cells on its data
 #     path, where the setup slack through them allows;
-#   - a setup miss gets LVT cells on its path, where hold allows.
+#   - a setup miss gets LVT cells on its path, where hold allows;
+#   - at the top, with ECO_CLOCK_TRIM set, an early clock group gets RVT
+#     clock buffers (clock_trim.tcl).
 # Each swap is kept only if setup, hold and slew are no worse for it than the
 # stage's floor (setup and hold at least 0 or as found, no new slew pin).
 # The stage's database is rewritten in place.
@@ -33,6 +35,11 @@ read_constraints
 foreach corner {ss ff tt} {
   read_spef -corner $corner $spef
 }
+# The port budgets count from a register at the top's mean clock arrival,
+# which the SDC picks as it is read. Read before the parasitics it picked
+# another register than sign-off does, and run 08's top read setup 4.4 ps
+# where sign-off read 8.8 ps.
+read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -101,6 +108,17 @@ proc path_cells { path_end } {
     lappend cells $inst
   }
   return $cells
+}
+
+# Clock trim at the top, in a session of its own: a slew swap after it in the
+# same session crashed the timer.
+if { [info exists ::env(ECO_CLOCK_TRIM)] } {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  file delete $spef
+  if { $trim_swaps > 0 } {
+    write_db $out/7_eco.odb
+  }
+  exit
 }
 
 set report $reports/7_eco_swap.txt

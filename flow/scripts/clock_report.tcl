@@ -14,29 +14,7 @@ proc late_arrival { pin } {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-# Mean of the early and late clock tree paths of a block clock pin in its view
-proc insertion { block_master clock_pin corner } {
-  global abstract_dir
-  set channel [open $abstract_dir/${block_master}_$corner.lib]
-  set liberty [read $channel]
-  close $channel
-  set start [string first "pin(\"$clock_pin\")" $liberty]
-  if { $start < 0 } {
-    set start [string first "pin($clock_pin)" $liberty]
-  }
-  set end [string first "pin(" $liberty [expr { $start + 4 }]]
-  set group [string range $liberty $start [expr { $end < 0 ? "end" : $end - 1 }]]
-  set times {}
-  foreach kind {min max} {
-    if { [regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind] $group -> time] } {
-      lappend times $time
-    }
-  }
-  if { $start < 0 || [llength $times] != 2 } {
-    error "no clock tree path for $clock_pin in $abstract_dir/${block_master}_$corner.lib"
-  }
-  return [expr { ([lindex $times 0] + [lindex $times 1]) / 2.0 }]
-}
+source [file join [file dirname [info script]] block_insertion.tcl]
 
 set channel [open $::env(OUT_FILE) w]
 puts $channel [format "%-8s %-22s %6s %8s %8s %8s %8s" clock group count mean min max "to mean"]
@@ -75,7 +53,7 @@ foreach clock [all_clocks] {
   foreach inst [lsort $blocks] {
     set pin [get_pins $inst/$clock_name]
     set arrival [late_arrival $pin]
-    set registers [expr { $arrival + [insertion fgdmx_port $clock_name $corner] }]
+    set registers [expr { $arrival + [block_insertion fgdmx_port $clock_name $corner] }]
     puts $channel [format "%-8s %-22s %6s %8.1f %8s %8s %+8.1f   pin %.1f" $clock_name "$inst registers" "" \
       $registers "" "" [expr { $registers - $mean }] $arrival]
   }
