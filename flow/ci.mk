@@ -5,7 +5,7 @@ CI_OUT := build/ci
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 PORT_SETTINGS := $(wildcard flow/fgdmx_port/*.tcl flow/fgdmx_port/*.mk)
 
-.PHONY: ci ci-bench ci-faults ci-design ci-flow ci-early ci-floorplan ci-floorplan-cases ci-mutant-proofs ci-xprop-synth
+.PHONY: ci ci-bench ci-faults ci-design ci-flow ci-early ci-floorplan ci-floorplan-cases ci-mutant-proofs ci-xprop-synth mutant-diff
 
 # The bench takes about as long as the flow, so it runs beside it
 ci:
@@ -36,6 +36,11 @@ ci-faults:
 # Proofs that the surviving mutants change no output, with their bad cases
 ci-mutant-proofs:
 	python3 tests/mutants/prove.py --out $(CI_OUT)/mutant_proofs
+
+# Side-by-side runs of the top and the mutants without a full proof, with their
+# bad cases (about 8 minutes at two jobs, so not part of ci)
+mutant-diff:
+	python3 tests/mutants/diff.py --out $(BUILD)/mutant_diff
 
 ci-design:
 	signoff run signoff/fgdmx_port.toml --only lock,design --out $(CI_OUT)/design_port

@@ -35,6 +35,25 @@ PROOFS = {
         files=["sim/fakeram7_256x32.v", "rtl/fgdmx_ram_calendar.sv", "rtl/fgdmx_calendar.sv"],
         reader="read_slang", top="fgdmx_calendar", cut="fgdmx_calendar/t:fgdmx_ram_calendar",
         mode="prove", depth=12, multiclock=True),
+    "grant_client": dict(
+        patch=None, target="fgdmx_pacer.sv", props="grant_client.sv",
+        files=["sim/ICGx1_ASAP7_75t_R.v", "sim/fakeram7_2048x39.v", "rtl/fgdmx_clock_gate.sv",
+               "rtl/fgdmx_ram_pacer.sv", "rtl/fgdmx_pacer.sv"],
+        reader="read_verilog -sv -formal", top="fgdmx_pacer", cut="fgdmx_pacer/t:fgdmx_ram_pacer",
+        mode="prove", depth=4, multiclock=True),
+}
+
+# Equivalence of fgdmx_justify with a copy that sees grant_client only while
+# grant_valid is high and sweep low (0 otherwise), by Yosys's equiv passes.
+# The memories become ports, so both copies share their read data, and the
+# context lanes' address, data and mask pins are compared only under their
+# enables. The pins in front of that qualification are left out of the match.
+EQUIV_PROOFS = {
+    "grant_pins": dict(
+        patch=None, target="fgdmx_justify.sv", stubs="justify_rams.sv",
+        files=["rtl/fgdmx_packer.sv", "rtl/fgdmx_slot_store.sv", "rtl/fgdmx_justify.sv"],
+        masked="grant_client", mask="(grant_valid & ~sweep) ? grant_client : 9'd0",
+        raw_pins=["u_context_granted.waddr_in", "u_context_granted.wmask_in", "u_context_granted.wdata_in"]),
 }
 
 # Bad cases: a proof run on a copy that really is broken must fail
@@ -42,6 +61,8 @@ BAD_CASES = {
     "bad_drop_ones_reset_high": "drop_carry_byte1",
     "bad_merge_output_drops_buffer": "merge_gate",
     "bad_calendar_halves_swapped": "calendar_rdata",
+    "bad_grant_valid_without_active": "grant_client",
+    "bad_grant_hit_without_valid": "grant_pins",
 }
 
 
@@ -114,6 +135,72 @@ def run(name, proof, patch, work, timeout):
     return status[-1], detail[-1].split("] ", 1)[-1] if detail else ""
 
 
+def run_equiv(name, proof, patch, work, timeout):
+    try:
+        if work.exists():
+            shutil.rmtree(work)
+        source = work / "src"
+        (source / "rtl").mkdir(parents=True)
+        for path in proof["files"]:
+            shutil.copy(ROOT / path, source / path)
+        if patch:
+            result = subprocess.run(["patch", "-s", "-p1", "-d", str(source), "-i", str(CASES / patch)],
+                                    capture_output=True, text=True)
+            if result.returncode != 0:
+                raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
+
+        # the gate copy reads the masked signal everywhere behind its port list
+        gold = (source / "rtl" / proof["target"]).read_text()
+        module = re.search(r"^module\s+(\w+)", gold, re.M).group(1)
+        start = gold.index(");\n", gold.index(f"module {module}")) + 3
+        body = re.sub(rf"\b{proof['masked']}\b", f"{proof['masked']}_masked", gold[start:])
+        if body == gold[start:]:
+            raise RuntimeError(f"{proof['masked']} is not read in {proof['target']}")
+        gate = (gold[:start].replace(f"module {module}", f"module {module}_gate", 1) +
+                f"\n  logic [8:0] {proof['masked']}_masked;\n"
+                f"  assign {proof['masked']}_masked = {proof['mask']};\n" + body)
+        (work / "gate.sv").write_text(gate)
+        (work / "raw_pins.txt").write_text("\n".join(proof["raw_pins"]) + "\n")
+
+        others = [str(source / path) for path in proof["files"] if not path.endswith(proof["target"])]
+        script = [
+            f"read_verilog -sv {PROPS / proof['stubs']}",
+            f"read_verilog -sv {' '.join(others)}",
+            f"read_verilog -sv {source / 'rtl' / proof['target']} {work / 'gate.sv'}",
+            "hierarchy -check",
+            "proc",
+            f"flatten {module} {module}_gate",
+            f"rename {module} gold",
+            f"rename {module}_gate gate",
+            "opt_clean",
+            "expose -evert gold/t:ram_context_core gold/t:fgdmx_ram_slot gate/t:ram_context_core gate/t:fgdmx_ram_slot",
+            f"equiv_make -blacklist {work / 'raw_pins.txt'} gold gate equiv",
+            "hierarchy -top equiv",
+            "async2sync",
+            "equiv_simple -seq 2",
+            "equiv_struct",
+            "equiv_induct -seq 2",
+            "equiv_status -assert",
+        ]
+        (work / f"{name}.ys").write_text("\n".join(script) + "\n")
+    except (RuntimeError, OSError, AttributeError, ValueError) as error:
+        return "ERROR", str(error)
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", str(work / "yosys.log"), str(work / f"{name}.ys")],
+                                cwd=work, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        return "ERROR", "yosys is not installed"
+    except subprocess.TimeoutExpired:
+        return "ERROR", f"no answer in {timeout} s"
+    log = (work / "yosys.log").read_text() if (work / "yosys.log").exists() else ""
+    counts = re.findall(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
+    if result.returncode == 0 and "Equivalence successfully proven!" in log and counts:
+        return "PASS", f"{counts[-1][0]} equivalence points proven"
+    if counts and int(counts[-1][1]) > 0:
+        return "FAIL", f"{counts[-1][1]} of {int(counts[-1][0]) + int(counts[-1][1])} equivalence points unproven"
+    return "ERROR", (result.stderr.strip().splitlines() or ["yosys gave no verdict"])[-1]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "build/mutant_proofs"))
@@ -131,10 +218,21 @@ def main():
         if status != "PASS":
             failures += 1
 
+    for name, proof in EQUIV_PROOFS.items():
+        if args.only and name not in args.only:
+            continue
+        status, detail = run_equiv(name, proof, proof["patch"], out / name, args.timeout)
+        print(f"PROOF {name}: {status} {detail}".rstrip())
+        if status != "PASS":
+            failures += 1
+
     for case, proof_name in BAD_CASES.items():
         if args.only and case not in args.only:
             continue
-        status, detail = run(case, PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
+        if proof_name in EQUIV_PROOFS:
+            status, detail = run_equiv(case, EQUIV_PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
+        else:
+            status, detail = run(case, PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
         print(f"CASE {case} ({proof_name}): {status} {detail}".rstrip())
         # Only a counterexample counts; an error is not a caught case
         if status != "FAIL":

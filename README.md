@@ -75,6 +75,7 @@ Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off comman
 | `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, proofs of the surviving mutants, the partition's flow through placement, four-state runs on both synthesized netlists, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
 | `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (about four hours on 15 cores); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make mutant-diff` | the top and copies with the surviving mutants 7, 94 and 107 run side by side from the same stimulus, every output compared in every cycle, with bad cases that must differ (about 8 minutes; `tb/README.md`) |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
 | `make handoff` | each level's routed database, GDS, LEF, Liberty and SPEF per corner, netlist, scan chains and stand-alone SDC per mode and corner in `build/handoff`, with a manifest of sizes and checksums (`doc/integration.rst`) |
 | `make reports` | after `make signoff`: SLVT count, idle power beside signoff's power figure, SRAM power estimates and clock arrival per register group, in `build/reports` |
@@ -106,9 +107,11 @@ surviving mutants are described in `tb/README.md`.
   times, about an hour, and on the partition a route of the touched nets
   alone stopped on pin access. A metal ECO of the top that converges in
   minutes is still open.
-- Mutants 7, 94 and 107 of the top's draw survive on arguments only
-  (`tb/README.md`); 11, 28 and 100 are proved to change no output that the
-  interface defines.
+- Mutants 7 and 107 of the top's draw rest on an argument and on bounded
+  side-by-side runs against the real design that showed no difference at
+  any pin (`make mutant-diff`); they are not proved. Mutants 11, 28, 94 and
+  100 are proved to change no output that the interface defines
+  (`tb/README.md`).
 - Release 1.0 waits for a signed-off run; the hand-off scripts, the
   integration notes and the report generators are in place and were tried on
   run 07's databases.

@@ -12,28 +12,81 @@ are that draw's. The later change to the ring node's request toggle adds one
 mutant to the draw ahead of the drop counter's, so mutant 28 is drawn as 29
 since then, and the six are the same. None of them is
 caught by a bench run, and the bench was not changed for them. Four are shown
-by proof or by reasoning to change no output, or only data that the interface
-leaves undefined. Three are argued only.
+by proof to change no output, or only data that the interface leaves
+undefined. The other two were run side by side with the real design over
+bounded stimulus and gave no difference at any pin, which is not a proof.
 
 | Mutant | Change | Verdict | Check |
 |---|---|---|---|
-| 7 | `u_port0.u_ring_node.u_ring_clear_request_sync.stage1` not cleared by the core reset | timing of the reset exchange only, hidden behind the sweep at the specified clocks | argued, unchecked |
+| 7 | `u_port0.u_ring_node.u_ring_clear_request_sync.stage1` not cleared by the core reset | timing of the reset exchange only, over before the sweep ends | side-by-side runs, not proved |
 | 11 | `~buffer_empty` dropped from the enable of `u_merge3`'s clock gate | equivalent | proof `merge_gate` |
 | 28 | ones flag of a byte of `DROP1` not set when the byte wraps to `0xff` | equivalent | proofs `drop_carry_byte1`, `drop_carry_byte2` |
-| 94 | `u_pacer.grant_client` loaded while no grant is valid | no output changes, as far as we can tell | argued, unchecked |
+| 94 | `u_pacer.grant_client` loaded while no grant is valid | equivalent | proofs `grant_client`, `grant_pins`, and side-by-side runs |
 | 100 | `u_port3.u_calendar.response_rdata` loaded outside `MERGE` for word accesses | changes only the data of error responses, which the interface leaves undefined | proof `calendar_rdata` |
-| 107 | pacer configuration memory written back in every write cycle | no output changes, as far as we can tell | argued, unchecked |
+| 107 | pacer configuration memory written back in every write cycle | no output changes in the side-by-side runs | side-by-side runs, not proved |
 
 The proofs are run with
 
     python3 tests/mutants/prove.py --out build/mutant_proofs
 
-which runs SymbiYosys with yices on a copy of the RTL under `--out`. The
-script fails when a proof fails, errs, times out or gives no verdict, and when
-a bad case does not give a counterexample. Each bad case in
-`tests/cases/mutants/bad_*.patch` breaks the property its proof guards. The
-mutants of 11 and 28 are applied from `tests/cases/mutants/m*.patch`, and
-mutant 100 is written into the calendar proof as a second register.
+which runs SymbiYosys with yices on a copy of the RTL under `--out`, or the
+equivalence passes of Yosys for `grant_pins`. All proofs and bad cases take
+about 25 seconds. The script fails when a proof fails, errs, times out or
+gives no verdict, and when a bad case is not refuted (a counterexample, or a
+point left unproven for `grant_pins`). Each of the bad cases
+`bad_drop_ones_reset_high`, `bad_merge_output_drops_buffer`,
+`bad_calendar_halves_swapped`, `bad_grant_valid_without_active` and
+`bad_grant_hit_without_valid` in `tests/cases/mutants/` breaks the property of
+one proof. The mutants of 11 and 28 are applied from
+`m011_merge_gate.patch` and the two `m028_*.patch` files there. Mutant 100 is
+written into the calendar proof as a second register, and mutant 94 into
+`grant_client` as a second register and into `grant_pins` as a masked input.
+
+### Side-by-side runs
+
+`tests/mutants/diff.py` builds one Verilator model that holds the real top
+and six patched copies of it. Every module of a copy is renamed, so the
+copies share nothing. The copies are the mutants 7, 94 and 107, applied from
+`tests/cases/mutants/m007_*.patch`, `m094_*.patch` and `m107_*.patch`, and
+three bad cases. A generated wrapper named `fgdmx_top` drives every copy from
+the same pins, hands the real copy's outputs to the testbench, and compares
+every output of every copy with the real one at each falling edge of its
+clock (`core_clk` for the client links and `scan_out`, `ring_clk` for
+`ring_out_*`). The testbench therefore reacts to the real design only, and a
+copy can never steer its own stimulus.
+
+    python3 tests/mutants/diff.py --out build/mutant_diff
+
+The stimulus comes from two sources. The bench itself is run with each of its
+twelve runs from `designs/fgdmx_top.json`, and `tests/mutants/diff_tb.sv` adds
+directed runs for the reset exchange and for the pacer's configuration memory.
+The script also counts, for each mutant, the samples in which some internal
+signals (probes) differ from the real copy's. The first probe must differ
+somewhere, so that a mutant which never took effect cannot pass. It is
+`u_port0.u_ring_node.ring_clear_request_core` for mutant 7,
+`u_pacer.grant_client` for mutant 94 and `u_pacer.config_ce` for mutant 107.
+The script fails when a build or run fails or does not finish, when the bench
+does not pass on the real copy, when a mutant differs at a pin or was never
+activated, and when a bad case shows no difference in its own group of runs.
+The whole run takes about 8 minutes with two jobs (about 40 s to build each
+of the two models, 3.3 minutes of bench runs and 3 minutes of directed runs).
+
+The figures below are from one run of that command, which leaves its logs in
+`build/mutant_diff/`.
+
+| Bad case | Change | Runs that must show it | Pin differences |
+|---|---|---|---|
+| `bad_ring_clear_request_sticky` | `u_port0`'s synchronizer of the ring clear request never falls again | directed | 1,504 |
+| `bad_grant_client_next` | the grant names the next client | bench | 1,116,018 |
+| `bad_config_enable_flipped` | the extra write-back inverts the enable | directed | 20,685 |
+
+No copy of a mutant differed at any pin in any of the 17 runs.
+
+| Stimulus | Runs | Mutant 7 | Mutant 94 | Mutant 107 |
+|---|---|---|---|---|
+| bench | 12 | 0 | 0 | 0 |
+| directed, reset exchange | 3 | 0 | 0 | 0 |
+| directed, pacer | 2 | 0 | 0 | 0 |
 
 ### Mutant 11, the merge clock gate
 
@@ -82,42 +135,148 @@ the proof fails on it.
 ### Mutant 7, the reset exchange
 
 With the mutant, the first flop of the core side's synchronizer of
-`ring_clear_request` keeps sampling while the core reset is asserted. When a
-ring reset overlaps the core reset, the core side then sees the clear request
-one core cycle earlier after its reset. The whole exchange can finish up to one
-ring cycle sooner. The node is busy until the sweep of 2,048 core cycles after
-the core reset has ended, while the exchange ends within a few ring cycles. The
-earlier end is therefore not seen at the pins at the specified clocks. We did
-not prove this. At the node alone the mutant is visible, because `core_ready`
-can rise early there. At the top, a ring clock much slower than specified, or
-a second ring reset that cuts the exchange short, might make the timing of
-the busy answers differ. The interface lets those requests be answered busy,
-so a bench check could only fix a cycle count that the specification leaves
-free.
+`ring_clear_request` keeps sampling while the core reset is asserted. When the
+ring side's clear request is high as the core reset ends, the core side sees
+it one core cycle earlier, and the rest of the exchange can end up to one
+ring cycle sooner. The requests and responses of the node cannot see this.
+Until the sweep of 2,048 core cycles has ended, `core_ok` stays low, so the
+ring side answers busy whether its hold is up or not, and the core side takes
+no request. The exchange itself is over within a few ring cycles. Once it is
+over, every register of the handshake is back to the same value in both
+designs, because `core_clear_request` and `ring_clear_done` do not depend on
+the mutated flop. A ring reset, even of one ring cycle, also brings them
+together. It sets the ring side's levels alike in both, and the core side's
+follow within three core cycles, before the ring side samples them again.
+
+We did not prove this. At the node alone the mutant is visible, because
+`core_ready` can rise early there. The check is the directed reset case of
+`diff_tb.sv`, three runs of 60 episodes each, with `ring_clk` started 0,
+3.7 and 7.1 ns after `core_clk` (873.5 MHz and 100 MHz). Each episode is one
+of four kinds, with every delay drawn at random to the picosecond:
+
+1. Ring reset asserted, core reset asserted 0 to 30 ns later, and both
+   released in either order. The first is released 25 to 60 ns after the
+   core reset was asserted, and the other up to 60 ns after it.
+2. A ring reset alone of 20 to 40 ns, then a core reset of 2.3 to 40 ns that
+   starts 0 to 120 ns after the ring reset's release.
+3. The first kind, followed by a second ring reset of 20 to 60 ns that starts
+   0 to 100 ns after both resets are released.
+4. The first kind with the ring reset released first, followed by ring resets
+   that span exactly one `ring_clk` edge, until 300 ns before to 300 ns after
+   the end of the sweep. One is sent at any ring edge with a chance of 1 in 6,
+   or 1 in 2 while the two nodes' states differ.
+
+Throughout, reads of `ID` of partition 0 and of `STATUS` of partition 0 and
+of the top are sent one after the other, the latter retried while busy,
+until 100 to 400 ns after the sweep and at least 400 ns after the last
+reset. At the end of each episode the testbench compares 20 handshake
+registers of partition 0's node in both copies.
+
+| Figure, three runs | Value |
+|---|---|
+| episodes | 180 |
+| episodes whose core reset ended with the clear request high | 146 |
+| of those, with the mutant's synchronizer output apart from the real one | 145 |
+| longest time the node states stayed apart after the core reset's release | 54.9 ns |
+| short ring resets sent while the node states were apart | 5 of 1,454 |
+| episodes with node states apart after the sweep | 0 |
+| requests, busy answers and requests lost to a ring reset | 1,964, 497 and 1,227 |
+
+The states never stayed apart for longer than 55 ns, against a sweep of
+2,344 ns. What stays unchecked is every other timing of the two resets, and
+the argument above is not proved. The interface lets a request be answered
+busy during the exchange, so even a difference there would only move a cycle
+count that the specification leaves free.
 
 ### Mutant 94, grant client while no grant is valid
 
-The mutant changes `grant_client[p]` only in cycles in which
-`grant_valid[p]` is low. In a cycle with a valid grant, both versions loaded
-the same client on the edge before. The partition registers the grant pins
-together and uses the client only as the write address and mask of the
+The mutant changes `grant_client[p]` only in cycles in which `grant_valid[p]`
+is low. In a cycle with a valid grant, both versions loaded the same client
+on the edge before. The partition registers the grant pins together, and
+`fgdmx_justify` reads the client only as the write address and mask of the
 granted-total macro, under `wen_in = sweep | grant_valid`, and in
-`grant_hit_c4`, which is qualified by `grant_valid`. This is not proved. A
-bounded two-copy check of `fgdmx_justify` had reached only five clock cycles
-after about two minutes and was stopped.
+`grant_hit_c4`, which is qualified by `grant_valid`. Two proofs settle both
+halves.
+
+The proof `grant_client` keeps the mutant's register beside the real one in
+`fgdmx_pacer` (both memories cut out, the clock gate kept) and proves by
+induction that the two are equal whenever `grant_valid[p]` is high. The
+registers start equal, since in the mutant they are one flop. The bad case
+`bad_grant_valid_without_active` raises `grant_valid` without an active
+context, and the proof fails on it after one edge.
+
+The proof `grant_pins` shows that `fgdmx_justify` behaves the same when its
+`grant_client` input is replaced by 0 in every cycle in which `grant_valid` is
+low or `sweep` is high. Two client sequences that agree whenever a grant is
+valid therefore give the same behaviour. The four context macros and the four
+slot macros become ports, so both copies read the same data, and each context
+macro passes its address, data and mask pins only while their enable is high,
+as the macro ignores them otherwise. `equiv_simple`, `equiv_struct` and
+`equiv_induct` then prove all 4,709 points matched by name, among them the
+outputs and the macro pins behind their enables. The bad case
+`bad_grant_hit_without_valid` drops `grant_valid` from `grant_hit_c4`, and
+one point stays unproven. In `fgdmx_port`, `grant_client_q` has no other
+reader than `u_justify`, which we read in the RTL rather than proved. The
+side-by-side runs agree, with the copy's `grant_client` apart from the real
+one in about 1.7 million samples of the bench runs and no pin different.
 
 ### Mutant 107, extra pacer configuration writes
 
 In every write cycle the mutant writes the context of the add stage back to
-the configuration memory, with the word read from it two cycles earlier.
-In steady running, no other write reaches that context in between, so the
-write changes nothing. In the first write cycle after a sweep, the add stage
-still holds stale data for context 0. Context 0 was read in the cycle before,
-so the pipeline carries the correct word, and its write-back two cycles later
-restores it before anything reads it again. This is not proved. A bounded
-two-copy check of `fgdmx_pacer` with `reset` and `sweep` as free inputs found
-`enabled_count` different after seven cycles. That trace needs a reset that
-is not followed by the full sweep, which the ring head always starts after a
-core reset, so it does not apply at the top. A check with the real
-reset-and-sweep sequence needs more than 2,048 cycles of depth and was not
-tried.
+the configuration memory, with the word read from it two cycles earlier. In
+steady running, no other write reaches that context in between, so the write
+changes nothing. In the first write cycle after a sweep, the add stage still
+holds the word that the sweep left in the capture registers, which is a word
+of context 2,046 from before the sweep, and the mutant writes it into context
+0. Context 0 was read in the cycle before, so the pipeline carries the
+correct word, and its write-back two cycles later restores it before anything
+reads it again. If the root clock gate closes in between, the pipeline waits
+with it, and the next edges still restore the word first.
+
+The extra writes have one more effect, on the read data of the memory, which
+is the old word on a write. In the second cycle after the restoring write,
+the capture registers hold the stale word, and `in_flight` can then differ
+from the real design's. That is the cycle after the fifth pacer edge. After a
+sweep, the gate opens only for a request. A request stays valid until its
+response, or at least seven core cycles when a ring reset drops it, because
+the clear request leaves the ring side at least one ring cycle after the
+request's toggle. `served` covers the cycle after a response to context 0.
+Elsewhere the capture registers can only differ between two contexts whose
+enables differ, and `enabled_count` keeps the gate open while any context is
+enabled. So, as far as we can tell, `gate_enable` never differs. In the side-by-side runs
+`in_flight` differed in 1,519 samples while `gate_enable` never did.
+
+This is not proved. A bounded two-copy check of `fgdmx_pacer` with `reset`
+and `sweep` as free inputs found `enabled_count` different after seven
+cycles. That trace needs a reset that is not followed by the full sweep,
+which the ring head always starts after a core reset. A proof at the pacer
+would also need `req_valid` held as the ring head holds it, and one at the top
+would need more than 2,048 cycles of depth. Neither was tried. The check is
+the side-by-side run. Besides the bench runs, the directed pacer case of
+`diff_tb.sv` makes two runs of 12 rounds and 24 short rounds.
+
+A round fills every context (enabled in two rounds of three, so the memory
+holds enabled words before the sweep) and gives a core reset of 2.3 to 30 ns.
+In every second round, the first request after the sweep, a read of a context
+from 1,000 to 1,999, is dropped by a ring reset that is asserted 6 to 10 ring
+cycles after its first byte was driven. The round then writes context 0 (up
+to 200 ns before the end of the sweep in the other rounds), reads back its
+configuration, its state and `PACER_ENABLED`, writes contexts 1 to 5 one after
+the other, reads contexts 0 to 5, disables them, and sends single reads of
+random contexts at random times with the pacer idle.
+
+A short round enables context 2,046, whose word the sweep leaves in the
+capture registers, gives a core reset, and drops the first request after the
+sweep in the same way. The next short round's write to context 2,046 waits for
+its visit, so its answer shows where the pacer stopped.
+
+| Figure, two runs | Value |
+|---|---|
+| rounds and short rounds | 24 and 48 |
+| pacer requests dropped by a ring reset | 42 |
+| shortest dropped pacer request | 7 core cycles |
+| samples with `in_flight` apart, all 17 runs | 1,519 |
+| samples with `gate_enable` apart, all 17 runs | 0 |
+
+What stays unchecked is any other sequence, and the argument above is not
+proved.
