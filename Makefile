@@ -183,14 +183,18 @@ route-top: cts-top
 # round with rerouting did not serve at this size: every net rerouted took
 # over an hour (run 06), and with only the changed nets unrouted each of the
 # router's first three passes still visits the whole die (20 minutes each).
-# Its first session trims the clock, the second repairs slew and hold.
+# Its first session trims the clock, the second repairs slew and hold. The
+# second crashed in the timer after its first hold swap on run 09's top (also
+# without the trim), so a crash there leaves the database as the trim wrote it
+# and is written into the swap report.
 eco-top: route-top
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
 	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
 	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_swap.tcl flow/scripts/clock_trim.tcl flow/scripts/block_insertion.tcl \
 	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=0 \
 	  bash -c "$(OPENROAD_TOP) flow/scripts/7_eco.tcl && ECO_CLOCK_TRIM=1 $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl \
-	    && $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl"
+	    && { $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl || \
+	      echo \"swap session failed (exit \$$?); database as the clock trim left it\" | tee -a $(TOP)/reports/7_eco_swap.txt; }"
 
 finish-top: eco-top finish-port
 	@$(STAGE) $(TOP)/8_final.gds $(TOP)/logs/8_finish.log \

@@ -36,10 +36,10 @@ foreach corner {ss ff tt} {
   read_spef -corner $corner $spef
 }
 # The port budgets count from a register at the top's mean clock arrival,
-# which the SDC picks as it is read. Read before the parasitics it picked
-# another register than sign-off does, and run 08's top read setup 4.4 ps
-# where sign-off read 8.8 ps.
-read_constraints
+# which the SDC picks as it is read. Read before the parasitics it picks
+# another register than sign-off does (run 08's top read setup 4.4 ps here
+# and 8.8 ps in sign-off), but reading it again here made the hold swaps
+# crash the timer (run 09), so the swaps keep the first reading.
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -79,7 +79,10 @@ proc trim_group_arrival { group } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
-# Worst clock slew at TT on the group's register and block clock pins
+# Worst clock slew at TT on the group's register clock pins. A partition's
+# clock pin is held to its Liberty limit instead, through the count of pins
+# over their limits (run 09: u_port3/core_clk, fed over 100 um with no tap,
+# read 142 ps after one swap, where the 52 ps of a register pin had undone it).
 proc trim_group_slew { group } {
   global trim_sinks trim_clock_pins
   set scene [sta::find_scene tt]
@@ -87,7 +90,7 @@ proc trim_group_slew { group } {
   foreach sink [dict get $trim_sinks $group] {
     lassign $sink kind name
     if { $kind == "block" } {
-      set pins [get_pins $name/[lindex [split $group /] end]]
+      set pins {}
     } elseif { [dict exists $trim_clock_pins $name] } {
       set pins [dict get $trim_clock_pins $name]
     } else {
@@ -138,8 +141,9 @@ set trim_channel [open $trim_report w]
 fconfigure $trim_channel -buffering line
 set trim_setup_floor [expr { min([setup_wns], 5.0) }]
 set trim_hold_floor [expr { min([hold_wns], 3.0) }]
-puts $trim_channel [format "floors: setup %.1f ps, hold %.1f ps; tolerance %.1f ps; clock slew at TT %.1f ps" \
-  $trim_setup_floor $trim_hold_floor $trim_tolerance $trim_clock_slew]
+set trim_slew_count [llength [slew_pins]]
+puts $trim_channel [format "floors: setup %.1f ps, hold %.1f ps; tolerance %.1f ps; clock slew at TT %.1f ps; %d pins over the slew limit" \
+  $trim_setup_floor $trim_hold_floor $trim_tolerance $trim_clock_slew $trim_slew_count]
 set trim_swaps 0
 
 # One group, raised a level of its own buffers at a time; returns the count
@@ -147,7 +151,7 @@ set trim_swaps 0
 # change, from overwriting the loop's variables.
 proc trim_group { group } {
   global trim_sinks trim_groups_of trim_children trim_channel trim_tolerance trim_levels \
-    trim_setup_floor trim_hold_floor trim_clock_slew
+    trim_setup_floor trim_hold_floor trim_clock_slew trim_slew_count
   setup_wns
   set arrival [trim_group_arrival $group]
   if { $arrival == {} } {
@@ -195,15 +199,16 @@ proc trim_group { group } {
     set hold [hold_wns]
     set new_offset [expr { [trim_group_arrival $group] - [trim_mean] }]
     set slew [trim_group_slew $group]
+    set slew_count [llength [slew_pins]]
     if { $changed == {} || $setup < $trim_setup_floor || $hold < $trim_hold_floor \
-           || $slew > $trim_clock_slew || $new_offset > $trim_tolerance } {
+           || $slew > $trim_clock_slew || $slew_count > $trim_slew_count || $new_offset > $trim_tolerance } {
       foreach change $changed {
         lassign $change inst master
         $inst swapMaster $master
       }
       read_constraints
-      set why [format "level %d undone (%+.1f ps, setup %.1f, hold %.1f, clock slew %.1f)" \
-        [expr { $level + 1 }] $new_offset $setup $hold $slew]
+      set why [format "level %d undone (%+.1f ps, setup %.1f, hold %.1f, clock slew %.1f, %d pins over the slew limit)" \
+        [expr { $level + 1 }] $new_offset $setup $hold $slew $slew_count]
       break
     }
     set offset $new_offset
@@ -258,6 +263,7 @@ proc trim_clock { clock_name } {
   if { [dict size $trim_clock_pins] == 0 } {
     error "clock trim: no top register on $clock_name"
   }
+  setup_wns
   puts $trim_channel [format "%s: top registers' mean %.1f ps at SS" $clock_name [trim_mean]]
 
   set swaps 0
