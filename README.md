@@ -10,16 +10,15 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 07](runs/img/07_fgdmx_top_final.png)
+![Routed top level, run 09](runs/img/09_fgdmx_top_final.png)
 
-The design is **not signed off** at its present RTL. Run 07 (RTL 3d27555,
-flow cd47cf1) passed every check of `signoff run` at both levels, but the
-ring node has changed since (below), and run 08, one `make signoff` from an
-empty build of commit e9686aa, failed signoff's port skew at the partition
-(76.3 ps at SS against 57.2 ps) and its slew limit at the top (0.509 ns on
-the scan-enable tree against 0.32 ns). Commit 735c72c has the fixes for both,
-each shown on a partial rebuild but not yet in a full run. The project's own
-checks and every miss are listed below and in `signoff/pending`.
+The design is **not signed off**. In run 09 (layouts of commit 7fa1a2c, see
+`runs/09_clean_run.rst`) the partition passes every check of `signoff run`
+and its release run (SIGNOFF PASS), and the top passes every check but one:
+one pin, `place11989/A`, reads 0.379 ns against the slew limit of 0.32 ns,
+so the top's verdict is SIGNOFF OPEN with that item in `signoff/pending`.
+Release 1.0 waits for the top. The project's own checks of run 09 are listed
+under Open items below.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -38,30 +37,28 @@ and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names: run 06 is commit
-2579fb7, run 07 is cd47cf1 (RTL 3d27555; its partition is run 06's), and run
-08 is e9686aa (present RTL). The table keeps the signed-off layouts of run 07.
-Run 08 is not signed off: partition setup +37.2 ps and hold +10.1 ps, top
-setup +8.8 ps and hold +6.0 ps, but partition port skew 76.3 ps (limit 57.2)
-and top slew 0.509 ns (limit 0.32) fail (`runs/08_clean_run.rst`). Every row
-that run 08 does not meet, and every own check that fails, is under Open
-items below.
+on the RTL and flow of the commits that its record names: run 07 is cd47cf1
+(RTL 3d27555; its partition is run 06's) and run 09 is 7fa1a2c (present RTL,
+layouts of the second `make signoff` of that run). Run 09's partition is
+signed off; its top misses the slew limit on one pin and is not.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | signed off at both levels: partition WNS +86.3 ps, hold +10.8 ps (FF); top WNS +11.9 ps (a scan output; +18.9 ps on register paths), hold +8.5 ps (FF) | 06, 07 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +696.3 / +23.3 ps, top +246.3 / +23.7 ps (setup / hold at SS); crossings pass at both levels | 07 |
-| Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 07 |
-| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 07 |
-| Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching (56.6% on the final layout), core 138.2 x 112.3 um, die 1.22:1 | 06, 07 |
-| Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 07 |
-| Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 07 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 06, 07 |
-| SLVT instances: zero | 0 in both final netlists | 07 |
-| Idle power at most 15% of full load | 9.7% on the routed design (standard cells at TT; SRAM power left out) | 07 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325), all shifted by the project's scan run | 07 |
-| Coverage 90% of lines and branches | 905 of 909 lines, 408 of 410 branches | 07 |
-| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 07 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF), signed off; top WNS +18.9 ps, hold +5.6 ps (FF), timing checks pass | 09 |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +224.0 / +20.0 ps (setup / hold at SS); crossings pass at both levels | 09 |
+| Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
+| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
+| Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
+| Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
+| Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 09 |
+| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top 0.379 ns at one pin (open) and 59.8 ps | 09 |
+| Port skew 57.2 ps | partition 24.6 ps, top 21.4 ps (SS) | 09 |
+| SLVT instances: zero | 0 in both final netlists | 09 |
+| Idle power at most 15% of full load | 9.7% on the routed design (standard cells at TT; SRAM power left out); not rerun on run 09's layouts | 07 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325), all shifted by the project's scan run (the shift run was not seen on run 09) | 07, 09 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 09 |
+| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 09 |
 
 ## Using it
 
@@ -88,33 +85,37 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- Run 08 (one `make signoff` of commit e9686aa from an empty build) is not
-  signed off: the partition's port skew read 76.3 ps at SS against 57.2 ps
-  (two registers with a lone-sink buffer of their own), and the top's slew
-  0.509 ns on the scan-enable tree against 0.32 ns (the route stage's repair
-  left the constant net alone). Both fixes are in 735c72c and have been
-  shown on partial rebuilds only. A clean run of that commit is next.
-- The project's cross-level skew check finds 386 of 980 port paths beyond
-  its 35 ps at SS in run 08 (513 in run 07), and flat timing misses hold by
-  2.9 ps at FF (setup now passes at +11.0 ps). The top's clock wires are now
-  estimated on M7, which tracks the extracted tree's mean within 6 ps, but
-  the partition pins and the merge slices still land up to about 30 ps off
-  their targets once extracted. The records are `runs/08_clean_run.rst` and
-  `signoff/pending`.
-- The top's ECO stage swaps cell flavours only. The cause of its failed
-  incremental route (an extraction in the same session rewrote every wire)
-  is fixed, but a round of the router still visits the whole die three
-  times, about an hour, and on the partition a route of the touched nets
-  alone stopped on pin access. A metal ECO of the top that converges in
-  minutes is still open.
+- The top is not signed off: in run 09 one pin, `place11989/A`, reads 0.379
+  ns at SS against the slew limit of 0.32 ns. It is the input of a
+  placement repair buffer, fed over a long net by an LVT `BUFx5` that has no
+  faster flavour. The route stage repaired slew on global-route parasitics
+  with a 30% margin and the net still came out over once detail-routed, and
+  the top's ECO stage cannot resize or add a buffer without a reroute.
+- The top's clock slew reads 59.8 ps at TT against 60 ps (run 09, at
+  `u_head.u_node.tx_packet[34]`), a margin the next change would lose.
+- The project's own checks of run 09 did not finish: the machine stopped
+  while they ran. The floorplan check passed, with its bad cases failing as
+  they should; the SLVT count (`make report-slvt`: 0 in both netlists) was
+  read; flat timing, the cross-level skew check, the scan shift, the
+  four-state runs and the idle-power check were not seen. Their last figures
+  (run 08) stand in `signoff/pending`, and they stay open until a run shows
+  them.
+- The top's ECO stage swaps cell flavours and trims the clock by flavour,
+  but it has no incremental route that converges in minutes: a round of the
+  router still visits the whole die three times (about an hour), and on the
+  partition a route of the touched nets alone stopped on pin access. The
+  flavour-swap session also crashed in the timer after its first hold swap
+  when it was tried on run 09's top; the stage keeps the trimmed database
+  when that happens.
 - Mutants 7 and 107 of the top's draw rest on an argument and on bounded
   side-by-side runs against the real design that showed no difference at
   any pin (`make mutant-diff`); they are not proved. Mutants 11, 28, 94 and
   100 are proved to change no output that the interface defines
   (`tb/README.md`).
-- Release 1.0 waits for a signed-off run; the hand-off scripts, the
-  integration notes and the report generators are in place and were tried on
-  run 07's databases.
+- Release 1.0 waits for a signed-off top. The partition's release run
+  passes (run 09). `make handoff` and `make reports` were tried on run 07's
+  databases, and `doc/integration.rst` still gives run 07's generated
+  tables.
 - The top's own logic is 2.4 times its estimate of 13,000 instances, mostly
   the merge buffers (runs 01 and 07; see the specification's planned and
   measured size).
