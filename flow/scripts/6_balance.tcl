@@ -534,6 +534,19 @@ repair_timing -setup -skip_last_gasp
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::hold_margin
 
+# Slew after the timing repairs
+# repair_timing removes buffers where that wins setup. In run 10 it took the
+# middle one of three off the 258 um connection from u_port0/scan_out[8]
+# (place11990), whose far end then read 467 ps on the placement estimate.
+# Global-route parasitics read that pin at 216 ps, inside the route stage's
+# 30% margin, and extraction at 379 ps (run 09), so the repair has to come
+# here. The test ports are freed as in the route stage.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+set_case_analysis 0 $test_ports
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file $reports/6_cts_check.txt
