@@ -17,8 +17,11 @@ The design is **not signed off**. In run 09 (layouts of commit 7fa1a2c, see
 and its release run (SIGNOFF PASS), and the top passes every check but one:
 one pin, `place11989/A`, reads 0.379 ns against the slew limit of 0.32 ns,
 so the top's verdict is SIGNOFF OPEN with that item in `signoff/pending`.
-Release 1.0 waits for the top. The project's own checks of run 09 are listed
-under Open items below.
+Run 10 (`runs/10_clean_run.rst`) rebuilt the partition from an empty build
+with exactly run 09's figures and SIGNOFF PASS, traced the top's slew pin to
+a buffer that the clock-tree stage's timing repair removes, and has the fix
+in commit d146469. The top rebuilt with that fix has not been signed off
+yet. Release 1.0 waits for the top.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -40,7 +43,9 @@ Figures come from the runs named in the last column (records in `runs/`), each
 on the RTL and flow of the commits that its record names: run 07 is cd47cf1
 (RTL 3d27555; its partition is run 06's) and run 09 is 7fa1a2c (present RTL,
 layouts of the second `make signoff` of that run). Run 09's partition is
-signed off; its top misses the slew limit on one pin and is not.
+signed off; its top misses the slew limit on one pin and is not. Run 10's
+partition, rebuilt from an empty build on 5e5f299, gave exactly run 09's
+partition figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -86,27 +91,32 @@ surviving mutants are described in `tb/README.md`.
 ## Open items
 
 - The top is not signed off: in run 09 one pin, `place11989/A`, reads 0.379
-  ns at SS against the slew limit of 0.32 ns. It is the input of a
-  placement repair buffer, fed over a long net by an LVT `BUFx5` that has no
-  faster flavour. The route stage repaired slew on global-route parasitics
-  with a 30% margin and the net still came out over once detail-routed, and
-  the top's ECO stage cannot resize or add a buffer without a reroute.
+  ns at SS against the slew limit of 0.32 ns. It ends a 258 um connection
+  from `u_port0/scan_out[8]` whose middle buffer the clock-tree stage's
+  timing repair removes; global-route parasitics read the pin at 216 ps, so
+  the route stage's repair passes it by. Commit d146469 repairs slew again
+  at the end of the top's balance step (the pin then reads 116 ps on the
+  placement estimate). A top built and signed off with it is still to come.
 - The top's clock slew reads 59.8 ps at TT against 60 ps (run 09, at
   `u_head.u_node.tx_packet[34]`), a margin the next change would lose.
-- The project's own checks of run 09 did not finish: the machine stopped
-  while they ran. The floorplan check passed, with its bad cases failing as
-  they should; the SLVT count (`make report-slvt`: 0 in both netlists) was
-  read; flat timing, the cross-level skew check, the scan shift, the
-  four-state runs and the idle-power check were not seen. Their last figures
-  (run 08) stand in `signoff/pending`, and they stay open until a run shows
-  them.
+- The project's own checks have not all run on one pair of layouts since
+  run 08. On run 09 the machine stopped while they ran (the floorplan check
+  passed and the SLVT count read 0). On run 10 the partition's scan shift,
+  its four-state netlist run, the SLVT bad cases and the four-state runs on
+  RTL passed, each with its bad cases failing as they should; flat timing,
+  the cross-level skew check, the top's scan shift and four-state netlist
+  run and the idle-power check wait for the top. Their last figures (run
+  08) stand in `signoff/pending`.
 - The top's ECO stage swaps cell flavours and trims the clock by flavour,
-  but it has no incremental route that converges in minutes: a round of the
-  router still visits the whole die three times (about an hour), and on the
-  partition a route of the touched nets alone stopped on pin access. The
-  flavour-swap session also crashed in the timer after its first hold swap
-  when it was tried on run 09's top; the stage keeps the trimmed database
-  when that happens.
+  but it has no incremental route that converges in minutes. Measured on
+  run 10's partition, every early pass of the detailed router builds and
+  checks every tile of the die however few nets are open (13 to 18 minutes
+  a pass at 4 threads for 8 changed nets), keeping the stored pin access
+  saves only 3 to 4 minutes and stops on a master new to the level
+  (DRT-0218), and no option of the router limits a pass to the changed
+  nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session also
+  crashed in the timer after its first hold swap when it was tried on run
+  09's top; the stage keeps the trimmed database when that happens.
 - Mutants 7 and 107 of the top's draw rest on an argument and on bounded
   side-by-side runs against the real design that showed no difference at
   any pin (`make mutant-diff`); they are not proved. Mutants 11, 28, 94 and
