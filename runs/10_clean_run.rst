@@ -14,10 +14,23 @@ was started again in the same ``build/`` on d146469 at 12:41: every
 partition stage and the top up to its scan stage were up to date by the hash
 of their inputs, and the top was rebuilt from its clock tree on.
 
-The record ends there for the top: at 15:25 UTC its detailed route was in
-its second pass, and the run was ended before the top's ECO, finish and
-sign-off. Neither level's verdict changes from run 09 by this run, and the
-fix has not yet been judged by ``signoff``.
+The top of d146469 finished its route at 15:18 UTC with 0 router markers
+and no overflow, after 133 minutes (run 09: 67), 101 of them in detailed
+routing. Its ECO stage extracted it and measured, before any change:
+
+::
+
+   before: setup 10.6 ps, hold 5.8 ps, slew 339.8 ps (limit 320.0, 2 pins over), 0 pins over capacitance,
+   clock slew at TT 61.5 ps at u_head.u_node.tx_packet[34]$_DFF_P_/CLK (14 pins over 52 ps)
+
+``place11989/A`` now reads 51.6 ps on those parasitics, so the fix works
+there, but two other pins are over the slew limit at SS, both outputs of
+output-port buffers (``output7665/Y`` 339.8 ps, ``output7649/Y`` 324.5 ps),
+and the worst register clock pin reads 61.5 ps at TT against the
+specification's 60 ps (59.8 ps in run 09). The record ends there for the
+top: the run was ended during the top's ECO stage, before its finish and
+sign-off, so neither level's verdict changes from run 09 and the new top
+has not been judged by ``signoff``.
 
 Partition, from the first part of the run (``signoff run --record -j 4``,
 repeated with the same figures in the second part):
@@ -48,9 +61,9 @@ Stage times (``logs/times.txt``, seconds, 8 threads): partition synthesis
 2,352, ECO 2,153 (one round for hold, every net routed again, 33.9 minutes),
 finish 105, views 219; top synthesis 41 (beside the partition), floorplan
 12, grid 19, placement 1,139, scan 88, clock tree and balance 1,288 (first
-part) and 1,378 (second part), and route not finished (global route and
-repair 29 minutes, the first detailed-routing pass 42 minutes with 9,313
-markers left, the second pass still running after 40 minutes). The
+part) and 1,378 (second part), route 7,981 (global route and repair 29
+minutes, detailed route 101 minutes: 42 for its first pass, which left 9,313
+markers, 48 for the second, which left 828, and 11 for the rest). The
 partition's sign-off took 54 minutes at 4 jobs beside the top's flow.
 
 The top's last slew pin
@@ -62,28 +75,27 @@ output, 258 um long. Placement repaired it with three buffers. The
 clock-tree stage's timing repair then removed the middle one
 (``place11990``, a ``BUFx3`` at y = 254 um), because removing buffers is one
 of ``repair_timing``'s moves for setup, and nothing repaired slew after it.
-We traced the pin on run 10's first clock-tree database (commit 5e5f299, the
-same flow as run 09):
+Global-route parasitics then read the pin at less than half of what
+extraction reads once the detailed router has made the wire, so the route
+stage's repair (target 224 ps, a 30% margin) passes it by.
 
-================================  ========  ==============================================
-``place11989/A`` at SS            slew      what repairs it
-================================  ========  ==============================================
-placement estimate, clock tree    467.3 ps  nothing after the balance step's timing repair
-global-route parasitics           216.3 ps  none: the route stage's target is 224 ps
-                                            (30% margin)
-extracted, run 09                 378.6 ps  (signoff's limit is 320 ps)
-================================  ========  ==============================================
+The fix (d146469) runs the slew repair once more at the end of the top's
+balance step, after its timing repairs, on the placement estimate and with
+the test ports freed as in the route stage. On run 10's first clock-tree
+database it found 46 nets over its target and inserted 10 buffers. The pin
+before and after, on the clock-tree databases of the two parts of run 10,
+with the route stage's first steps replayed on each in a session of its own:
 
-Global-route parasitics read this net at less than half of what extraction
-reads once the detailed router has made the wire, so the route stage's
-repair passes it by. The fix (d146469) runs the slew repair once more at the
-end of the top's balance step, after its timing repairs, on the placement
-estimate and with the test ports freed as in the route stage. On run 10's
-first clock-tree database it found 46 nets over its target, inserted 10
-buffers, and took ``place11989/A`` to 116.2 ps. On run 10's clock-tree
-database of d146469 the pin reads 115.9 ps, driven by the new buffer
-``wire13334``. Three other pins stay over on the placement estimate
-(``wire12459/A`` on the scan-enable tree, ``wire12299/A`` and
+================================  ================  ===============
+``place11989/A`` at SS            before, 5e5f299   after, d146469
+================================  ================  ===============
+placement estimate, clock tree    467.3 ps          115.9 ps
+global-route parasitics           216.3 ps          55.3 ps
+extracted (limit 320 ps)          378.6 ps, run 09  51.6 ps
+================================  ================  ===============
+
+The new buffer is ``wire13334``. Three other pins stay over on the placement
+estimate (``wire12459/A`` on the scan-enable tree, ``wire12299/A`` and
 ``place12130/A``, 402 to 471 ps), as they were in run 09, whose route stage
 repaired them.
 
@@ -149,11 +161,17 @@ check-xprop-rtl`` in a second checkout of d146469, whose RTL is that of
 What failed or went unchecked
 -----------------------------
 
-- The top of d146469 was not routed to the end, so no sign-off, flat timing,
+- The top of d146469 has no finish and no sign-off, and no flat timing,
   cross-level skew, top scan shift, top four-state netlist run, floorplan
-  check, SLVT count or idle-power check ran on it, and the fix's effect
-  after routing is not known. The top's clock slew, 59.8 ps at TT in run 09
-  against 60 ps, may move with the new route.
+  check, SLVT count or idle-power check ran on it. Its ECO session's own
+  measure reads two output-port buffer pins over the slew limit and the
+  register clock slew at 61.5 ps at TT; neither was traced in this run. The
+  route stage took twice run 09's time, and why was not traced either.
+- In the replay of the route stage's first steps on d146469's clock-tree
+  database, the incremental global route after the slew repair left two
+  other pins over on global-route parasitics (worst slack -91.9 ps). The
+  route stage repairs timing and routes again after that step; what it
+  leaves was not traced.
 - ``own_port_skew`` and ``own_flat_timing`` in ``signoff/pending`` keep run
   08's figures.
 - ``runs/signoff.csv`` was not rewritten: the first part's ``--record``

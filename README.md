@@ -20,8 +20,9 @@ so the top's verdict is SIGNOFF OPEN with that item in `signoff/pending`.
 Run 10 (`runs/10_clean_run.rst`) rebuilt the partition from an empty build
 with exactly run 09's figures and SIGNOFF PASS, traced the top's slew pin to
 a buffer that the clock-tree stage's timing repair removes, and has the fix
-in commit d146469. The top rebuilt with that fix has not been signed off
-yet. Release 1.0 waits for the top.
+in commit d146469. The top rebuilt with that fix was routed but not signed
+off, and its ECO stage reads two other slew pins and the clock slew over
+their limits. Release 1.0 waits for the top.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -96,9 +97,14 @@ surviving mutants are described in `tb/README.md`.
   timing repair removes; global-route parasitics read the pin at 216 ps, so
   the route stage's repair passes it by. Commit d146469 repairs slew again
   at the end of the top's balance step (the pin then reads 116 ps on the
-  placement estimate). A top built and signed off with it is still to come.
-- The top's clock slew reads 59.8 ps at TT against 60 ps (run 09, at
-  `u_head.u_node.tx_packet[34]`), a margin the next change would lose.
+  placement estimate and 55 ps on global-route parasitics). Run 10's top,
+  routed with it, reads that pin at 51.6 ps in its ECO stage's extraction,
+  but two output-port buffer pins at 339.8 and 324.5 ps; it has not been
+  signed off.
+- The top's clock slew at TT was 59.8 ps against 60 ps in run 09 (at
+  `u_head.u_node.tx_packet[34]`), and run 10's routed top reads 61.5 ps at
+  the same pin in its ECO stage's extraction, so the margin is gone. The
+  ECO stage can size clock leaves only in a round with a reroute.
 - The project's own checks have not all run on one pair of layouts since
   run 08. On run 09 the machine stopped while they ran (the floorplan check
   passed and the SLVT count read 0). On run 10 the partition's scan shift,
