@@ -27,10 +27,26 @@ routing. Its ECO stage extracted it and measured, before any change:
 there, but two other pins are over the slew limit at SS, both outputs of
 output-port buffers (``output7665/Y`` 339.8 ps, ``output7649/Y`` 324.5 ps),
 and the worst register clock pin reads 61.5 ps at TT against the
-specification's 60 ps (59.8 ps in run 09). The record ends there for the
-top: the run was ended during the top's ECO stage, before its finish and
-sign-off, so neither level's verdict changes from run 09 and the new top
-has not been judged by ``signoff``.
+specification's 60 ps (59.8 ps in run 09). The ECO stage then trimmed the clock (66 buffers to RVT, setup 17.5 ps and
+hold 5.7 ps on its reading) and ran the flavour-swap session, which swapped
+both output buffers to LVT, clearing both slew pins, and then crashed in the
+timer (signal 11) on its first hold swap:
+
+::
+
+   before: setup -10.8 ps, hold -9.5 ps, 2 pins over the slew limit
+     slew at output7649/Y: output7649: BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L (setup -10.8 ps, hold -9.5 ps, 1 slew pins)
+     slew at output7665/Y: output7665: BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L (setup -10.8 ps, hold -9.5 ps, 0 slew pins)
+     hold pass 1: _36434_: AND3x1_ASAP7_75t_L to AND3x1_ASAP7_75t_R (setup -10.8 ps, hold -8.9 ps, 0 slew pins)
+   swap session failed (exit 139); database as the clock trim left it
+
+So the stage kept the trimmed database, with both slew pins still over. The
+swap session also reads setup and hold 28 and 15 ps lower than the trim
+does on the same layout, because it counts its port budgets from the
+register that its first reading of the SDC picked. The record ends there for
+the top: the run was ended after the top's ECO stage, before its sign-off,
+so neither level's verdict changes from run 09 and the new top has not been
+judged by ``signoff``.
 
 Partition, from the first part of the run (``signoff run --record -j 4``,
 repeated with the same figures in the second part):
@@ -65,6 +81,12 @@ part) and 1,378 (second part), route 7,981 (global route and repair 29
 minutes, detailed route 101 minutes: 42 for its first pass, which left 9,313
 markers, 48 for the second, which left 828, and 11 for the rest). The
 partition's sign-off took 54 minutes at 4 jobs beside the top's flow.
+
+.. figure:: img/10_fgdmx_top_final.png
+   :width: 30%
+
+   The finished top of d146469 in run 10 (not signed off), with run
+   10's partition (the same layout as run 09's, ``img/09_fgdmx_port_final.png``).
 
 The top's last slew pin
 -----------------------
@@ -161,11 +183,14 @@ check-xprop-rtl`` in a second checkout of d146469, whose RTL is that of
 What failed or went unchecked
 -----------------------------
 
-- The top of d146469 has no finish and no sign-off, and no flat timing,
+- The top of d146469 has no sign-off, and no flat timing,
   cross-level skew, top scan shift, top four-state netlist run, floorplan
   check, SLVT count or idle-power check ran on it. Its ECO session's own
   measure reads two output-port buffer pins over the slew limit and the
-  register clock slew at 61.5 ps at TT; neither was traced in this run. The
+  register clock slew at 61.5 ps at TT. The swap session that cleared the
+  two pins crashed and its changes were dropped; the crash, now without the
+  SDC re-read, was not traced, nor were the clock slew and the swap
+  session's lower reading of setup and hold. The
   route stage took twice run 09's time, and why was not traced either.
 - In the replay of the route stage's first steps on d146469's clock-tree
   database, the incremental global route after the slew repair left two

@@ -122,7 +122,9 @@ surviving mutants are described in `tb/README.md`.
   (DRT-0218), and no option of the router limits a pass to the changed
   nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session also
   crashed in the timer after its first hold swap when it was tried on run
-  09's top; the stage keeps the trimmed database when that happens.
+  09's top, and again in run 10's own ECO stage after it had swapped the
+  two output-port buffers that were over the slew limit to LVT; the stage
+  then keeps the trimmed database, so those swaps were lost.
 - Mutants 7 and 107 of the top's draw rest on an argument and on bounded
   side-by-side runs against the real design that showed no difference at
   any pin (`make mutant-diff`); they are not proved. Mutants 11, 28, 94 and
