@@ -27,10 +27,11 @@ routing. Its ECO stage extracted it and measured, before any change:
 there, but two other pins are over the slew limit at SS, both outputs of
 output-port buffers (``output7665/Y`` 339.8 ps, ``output7649/Y`` 324.5 ps),
 and the worst register clock pin reads 61.5 ps at TT against the
-specification's 60 ps (59.8 ps in run 09). The ECO stage then trimmed the clock (66 buffers to RVT, setup 17.5 ps and
-hold 5.7 ps on its reading) and ran the flavour-swap session, which swapped
-both output buffers to LVT, clearing both slew pins, and then crashed in the
-timer (signal 11) on its first hold swap:
+specification's 60 ps (59.8 ps in run 09). The ECO stage then trimmed the
+clock (66 buffers to RVT, setup 17.5 ps and hold 5.7 ps on its reading) and
+ran the flavour-swap session, which swapped both output buffers to LVT,
+clearing both slew pins, and then crashed in the timer (signal 11) on its
+first hold swap:
 
 ::
 
@@ -41,12 +42,13 @@ timer (signal 11) on its first hold swap:
    swap session failed (exit 139); database as the clock trim left it
 
 So the stage kept the trimmed database, with both slew pins still over. The
-swap session also reads setup and hold 28 and 15 ps lower than the trim
-does on the same layout, because it counts its port budgets from the
-register that its first reading of the SDC picked. The record ends there for
-the top: the run was ended after the top's ECO stage, before its sign-off,
-so neither level's verdict changes from run 09 and the new top has not been
-judged by ``signoff``.
+swap session also reads setup and hold 28 and 15 ps lower than the trim does
+on the same layout. We take that to be the reference register for the port
+budgets, which its first reading of the SDC picks before the parasitics are
+in (the cause found in run 08's ECO stage), but it was not traced here. The
+record ends there for the top: the run was ended after the top's finish,
+while its sign-off ran, so neither level's verdict changes from run 09 and
+the new top has not been judged by ``signoff``.
 
 Partition, from the first part of the run (``signoff run --record -j 4``,
 repeated with the same figures in the second part):
