@@ -41,7 +41,8 @@ and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names: run 07 is cd47cf1
+on the RTL and flow of the commits that its record names: run 06 is 2579fb7,
+run 07 is cd47cf1
 (RTL 3d27555; its partition is run 06's) and run 09 is 7fa1a2c (present RTL,
 layouts of the second `make signoff` of that run). Run 09's partition is
 signed off; its top misses the slew limit on one pin and is not. Run 10's
