@@ -184,9 +184,10 @@ route-top: cts-top
 # over an hour (run 06), and with only the changed nets unrouted each of the
 # router's first three passes still visits the whole die (20 minutes each).
 # Its first session trims the clock, the second repairs slew and hold. The
-# second crashed in the timer after its first hold swap on run 09's top (also
-# without the trim), so a crash there leaves the database as the trim wrote it
-# and is written into the swap report.
+# second crashed in the timer after its first hold swap on the tops of runs 09
+# and 10, because it kept path ends across a timing update; it now collects
+# the cells first (7_eco_swap.tcl). A failure there still leaves the database
+# as the trim wrote it and is written into the swap report.
 eco-top: route-top
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
 	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \

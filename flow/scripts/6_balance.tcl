@@ -541,6 +541,45 @@ repair_timing -hold -hold_margin $::hold_margin
 # Global-route parasitics read that pin at 216 ps, inside the route stage's
 # 30% margin, and extraction at 379 ps (run 09), so the repair has to come
 # here. The test ports are freed as in the route stage.
+#
+# Output-port buffers are then sized for the wire to their port. The top's
+# scan outputs leave on the south edge under u_port3, so the nearest row is
+# about 100 um from their pins, and the router takes that wire over or round
+# the partition: run 10 extracted 31.1 fF on scan_out[46], where the placement
+# estimate gave 17.3 fF, and its BUFx2 read 339.8 ps at SS (limit 320). A
+# port buffer more than 40 um from its pin becomes a BUFx6f of its flavour,
+# which drives that wire in under 100 ps. (Moving the buffers to their pins
+# instead was tried on run 10's database: the legalizer put the 88 of the
+# scan outputs back about 100 um away, behind a repair made for the pin's
+# position, and setup on scan_out[12] fell to -195 ps.)
+set sized 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if { ![regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_([RL])$} [$master getName] -> drive flavour] || $drive >= 6 } {
+    continue
+  }
+  lassign [center [$bterm getBBox]] port_x port_y
+  lassign [center [$inst getBBox]] x y
+  if { abs($x - $port_x) + abs($y - $port_y) <= 40 * $dbu } {
+    continue
+  }
+  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+  if { $strong == "NULL" } {
+    error "no BUFx6f_ASAP7_75t_$flavour for output-port buffer [$inst getName]"
+  }
+  $inst swapMaster $strong
+  incr sized
+}
+puts "output-port buffers sized for a long wire to their pin: $sized"
+
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement

@@ -36,10 +36,11 @@ foreach corner {ss ff tt} {
   read_spef -corner $corner $spef
 }
 # The port budgets count from a register at the top's mean clock arrival,
-# which the SDC picks as it is read. Read before the parasitics it picks
-# another register than sign-off does (run 08's top read setup 4.4 ps here
-# and 8.8 ps in sign-off), but reading it again here made the hold swaps
-# crash the timer (run 09), so the swaps keep the first reading.
+# which the SDC picks as it is read, so it is read again on the extracted
+# parasitics, as sign-off and the clock trim read it. Read before them it
+# picked another register: run 10's swap session read setup -10.8 ps and hold
+# -9.5 ps on the database that the trim had left at +17.5 and +5.7 ps.
+read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -110,6 +111,20 @@ proc path_cells { path_end } {
   return $cells
 }
 
+# Data-path cells of the worst paths of one kind, as lists of instances. They
+# are collected before any swap: a path end that find_timing_paths returned
+# refers to the timer's path groups, which the next timing update frees. Run
+# 10's swap session, and run 09's, crashed (signal 11) on the second path end
+# of the hold loop, after the first swap had updated timing.
+proc paths_cells { min_max slack_max } {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $slack_max] {
+    lappend found [path_cells $path_end]
+  }
+  return $found
+}
+
 # Clock trim at the top, in a session of its own: a slew swap after it in the
 # same session crashed the timer.
 if { [info exists ::env(ECO_CLOCK_TRIM)] } {
@@ -177,9 +192,8 @@ foreach name [slew_pins] {
 set hold_target $::hold_margin
 for {set pass 1} {$pass <= 5 && [hold_wns] < $hold_target} {incr pass} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-                      -slack_max $hold_target] {
-    foreach inst [path_cells $path_end] {
+  foreach cells [paths_cells min $hold_target] {
+    foreach inst $cells {
       set master [twin $inst R]
       if { $master == {} } {
         continue
@@ -200,8 +214,8 @@ for {set pass 1} {$pass <= 5 && [hold_wns] < $hold_target} {incr pass} {
 # Setup
 for {set pass 1} {$pass <= 5 && [setup_wns] < 0} {incr pass} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-    foreach inst [path_cells $path_end] {
+  foreach cells [paths_cells max 0] {
+    foreach inst $cells {
       set master [twin $inst L]
       if { $master == {} } {
         continue
