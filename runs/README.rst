@@ -25,6 +25,7 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 09   7fa1a2c  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 09   7fa1a2c  fgdmx_top   signoff       +18.9      0        +5.6     0         0      4,718
 10   5e5f299  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
+11   331ae00  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -36,7 +37,8 @@ build of 32fc80f that stopped in the top's ECO stage, and the same command
 again in that build on 7fa1a2c, which redid the top from its ECO stage; the
 partition is signed off and released, the top is open on one slew pin. Run 10 rebuilt
 the partition from an empty build with run 09's figures; its top, rebuilt
-on d146469, did not finish routing. From run 04 on, WNS and hold are
+on d146469, was routed and finished but not judged. Run 11 is one make
+signoff from an empty build, its top on 331ae00. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

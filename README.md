@@ -10,19 +10,21 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 09](runs/img/09_fgdmx_top_final.png)
+![Routed top level, run 11](runs/img/11_fgdmx_top_final.png)
 
-The design is **not signed off**. In run 09 (layouts of commit 7fa1a2c, see
-`runs/09_clean_run.rst`) the partition passes every check of `signoff run`
-and its release run (SIGNOFF PASS), and the top passes every check but one:
-one pin, `place11989/A`, reads 0.379 ns against the slew limit of 0.32 ns,
-so the top's verdict is SIGNOFF OPEN with that item in `signoff/pending`.
-Run 10 (`runs/10_clean_run.rst`) rebuilt the partition from an empty build
-with exactly run 09's figures and SIGNOFF PASS, traced the top's slew pin to
-a buffer that the clock-tree stage's timing repair removes, and has the fix
-in commit d146469. The top rebuilt with that fix was routed but not signed
-off, and its ECO stage reads two other slew pins and the clock slew over
-their limits. Release 1.0 waits for the top.
+The design is **not signed off**. Run 11 (`runs/11_clean_run.rst`) built
+both levels from an empty build with `make signoff`, the top on commit
+331ae00. The partition passes every check of `signoff run` (SIGNOFF PASS,
+28 passed) with exactly the figures of runs 09 and 10. The top's layout now
+has no pin over its slew limit (worst 291.7 ps against 320 ps at SS) and a
+worst register clock slew of 47.4 ps at TT (limit 60), both in its ECO
+stage's extraction. The top's first sign-off run failed only on a row of `signoff/pending` that nothing failed under any more; its second, on the same layouts without that row, had not finished when this was written. Of the project's own checks, the floorplan
+check, the SLVT count, the scan shift of both levels, the four-state runs on
+RTL and on both final netlists, flat timing in every mode and corner, and
+the idle-power check pass on run 11's layouts. Two do not: the cross-level
+skew check finds 27 of 980 paths beyond +-35 ps at SS (run 08: 386), and
+the flat-timing check's bad case `slow_grant_wire` still does not fail.
+Release 1.0 waits for those.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -43,11 +45,11 @@ and on the signed-off layouts (run 07):
 Figures come from the runs named in the last column (records in `runs/`), each
 on the RTL and flow of the commits that its record names: run 06 is 2579fb7,
 run 07 is cd47cf1
-(RTL 3d27555; its partition is run 06's) and run 09 is 7fa1a2c (present RTL,
-layouts of the second `make signoff` of that run). Run 09's partition is
-signed off; its top misses the slew limit on one pin and is not. Run 10's
-partition, rebuilt from an empty build on 5e5f299, gave exactly run 09's
-partition figures.
+(RTL 3d27555; its partition is run 06's), run 09 is 7fa1a2c (present RTL,
+layouts of the second `make signoff` of that run) and run 11 is 331ae00
+(present RTL; its top was judged on 1cf6fc9, which changes only
+`signoff/pending`). The partitions of runs 09, 10 and 11 are the same
+layout with the same figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -59,11 +61,11 @@ partition figures.
 | Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
 | Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 09 |
-| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top 0.379 ns at one pin (open) and 59.8 ps | 09 |
+| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns and 47.4 ps in its ECO stage's extraction (run 09: 0.379 ns at one pin and 59.8 ps) | 11 |
 | Port skew 57.2 ps | partition 24.6 ps, top 21.4 ps (SS) | 09 |
-| SLVT instances: zero | 0 in both final netlists | 09 |
-| Idle power at most 15% of full load | 9.7% on the routed design (standard cells at TT; SRAM power left out); not rerun on run 09's layouts | 07 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325), all shifted by the project's scan run (the shift run was not seen on run 09) | 07, 09 |
+| SLVT instances: zero | 0 in both final netlists (16,122 and 31,544 instances) | 11 |
+| Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.91 of 50.21 mW; SRAM power left out) | 11 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 11 |
 | Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 09 |
 | Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 09 |
 
@@ -92,28 +94,22 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- The top is not signed off: in run 09 one pin, `place11989/A`, reads 0.379
-  ns at SS against the slew limit of 0.32 ns. It ends a 258 um connection
-  from `u_port0/scan_out[8]` whose middle buffer the clock-tree stage's
-  timing repair removes; global-route parasitics read the pin at 216 ps, so
-  the route stage's repair passes it by. Commit d146469 repairs slew again
-  at the end of the top's balance step (the pin then reads 116 ps on the
-  placement estimate and 55 ps on global-route parasitics). Run 10's top,
-  routed with it, reads that pin at 51.6 ps in its ECO stage's extraction,
-  but two output-port buffer pins at 339.8 and 324.5 ps; it has not been
-  signed off.
-- The top's clock slew at TT was 59.8 ps against 60 ps in run 09 (at
-  `u_head.u_node.tx_packet[34]`), and run 10's routed top reads 61.5 ps at
-  the same pin in its ECO stage's extraction, so the margin is gone. The
-  ECO stage can size clock leaves only in a round with a reroute.
-- The project's own checks have not all run on one pair of layouts since
-  run 08. On run 09 the machine stopped while they ran (the floorplan check
-  passed and the SLVT count read 0). On run 10 the partition's scan shift,
-  its four-state netlist run, the SLVT bad cases and the four-state runs on
-  RTL passed, each with its bad cases failing as they should; flat timing,
-  the cross-level skew check, the top's scan shift and four-state netlist
-  run and the idle-power check wait for the top. Their last figures (run
-  08) stand in `signoff/pending`.
+- The top's sign-off of run 11's layouts without the stale row of
+  `signoff/pending` had not finished when this README was written.
+- The cross-level skew check (`make check-skew`) finds 27 of 980 paths
+  between registers of different levels beyond +-35 ps at SS on run 11's
+  layouts (-41.0 to +47.2 ps; run 08: 386), and none at FF. 21 are grants from `u_pacer`
+  into `u_port0`, after the clock trim moved `u_pacer` 11 ps later; four
+  end at the top's `locked[k]` in `u_head`, whose registers are 32.8 ps
+  late. The trim works at SS only and cannot make a late group earlier
+  (`signoff/pending`, `runs/11_clean_run.rst`).
+- The flat-timing check passes in every mode and corner on run 11's
+  layouts, but `make check-flat` still fails because its bad case
+  `slow_grant_wire` does not fail; it stays a listed miss.
+- Run 11's first sign-off of the top failed only on the row in
+  `signoff/pending` that had held run 09's slew pin, since nothing failed
+  under it any more; the row was removed (1cf6fc9) and the top judged
+  again by hand on the same layouts.
 - The top's ECO stage swaps cell flavours and trims the clock by flavour,
   but it has no incremental route that converges in minutes. Measured on
   run 10's partition, every early pass of the detailed router builds and
@@ -121,20 +117,18 @@ surviving mutants are described in `tb/README.md`.
   a pass at 4 threads for 8 changed nets), keeping the stored pin access
   saves only 3 to 4 minutes and stops on a master new to the level
   (DRT-0218), and no option of the router limits a pass to the changed
-  nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session also
-  crashed in the timer after its first hold swap when it was tried on run
-  09's top, and again in run 10's own ECO stage after it had swapped the
-  two output-port buffers that were over the slew limit to LVT; the stage
-  then keeps the trimmed database, so those swaps were lost.
+  nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session's crash
+  of runs 09 and 10 is fixed in 331ae00 (it kept path ends across a timing
+  update); in run 11 it had nothing to swap.
 - Mutants 7 and 107 of the top's draw rest on an argument and on bounded
   side-by-side runs against the real design that showed no difference at
   any pin (`make mutant-diff`); they are not proved. Mutants 11, 28, 94 and
   100 are proved to change no output that the interface defines
   (`tb/README.md`).
-- Release 1.0 waits for a signed-off top. The partition's release run
-  passes (run 09). `make handoff` and `make reports` were tried on run 07's
-  databases, and `doc/integration.rst` still gives run 07's generated
-  tables.
+- Release 1.0 waits for the design to be signed off. The partition's
+  release run passes (run 09). `make handoff` and `make reports` were tried
+  on run 07's databases and not run on run 11's, and `doc/integration.rst`
+  still gives run 07's generated tables.
 - The top's own logic is 2.4 times its estimate of 13,000 instances, mostly
   the merge buffers (runs 01 and 07; see the specification's planned and
   measured size).
