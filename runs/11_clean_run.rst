@@ -134,7 +134,11 @@ pass, so the run was stopped after 36 minutes, the row was removed (commit
 1cf6fc9, which changes only ``signoff/pending``), and ``signoff run
 --record signoff/fgdmx_top.toml`` was started again by hand on 1cf6fc9 at
 21:38 UTC, on the same layouts, with its own ``--out``
-(``build/signoff/fgdmx_top_b``). That run had not finished when this record was written.
+(``build/signoff/fgdmx_top_b``). By 22:21 UTC it had finished 28 checks,
+all passed or not applicable, electrical among them (14 of 14 items, so no
+pin over a slew, capacitance or fanout limit at any corner); routing, drc,
+levels, goals, faults and record were still running when this record was
+written, so the top has no verdict from it.
 
 .. figure:: img/11_fgdmx_top_final.png
    :width: 30%

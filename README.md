@@ -18,7 +18,7 @@ both levels from an empty build with `make signoff`, the top on commit
 28 passed) with exactly the figures of runs 09 and 10. The top's layout now
 has no pin over its slew limit (worst 291.7 ps against 320 ps at SS) and a
 worst register clock slew of 47.4 ps at TT (limit 60), both in its ECO
-stage's extraction. The top's first sign-off run failed only on a row of `signoff/pending` that nothing failed under any more; its second, on the same layouts without that row, had not finished when this was written. Of the project's own checks, the floorplan
+stage's extraction. The top's first sign-off run failed only on a row of `signoff/pending` that nothing failed under any more; its second, on the same layouts without that row, had passed all 28 checks it had finished, electrical among them, when this was written, with routing, DRC, levels and goals still running. Of the project's own checks, the floorplan
 check, the SLVT count, the scan shift of both levels, the four-state runs on
 RTL and on both final netlists, flat timing in every mode and corner, and
 the idle-power check pass on run 11's layouts. Two do not: the cross-level
@@ -94,8 +94,9 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- The top's sign-off of run 11's layouts without the stale row of
-  `signoff/pending` had not finished when this README was written.
+- The top has no sign-off verdict on run 11's layouts: its second run had
+  passed 28 checks, with routing, DRC, levels and goals still running,
+  when this README was written.
 - The cross-level skew check (`make check-skew`) finds 27 of 980 paths
   between registers of different levels beyond +-35 ps at SS on run 11's
   layouts (-41.0 to +47.2 ps; run 08: 386), and none at FF. 21 are grants from `u_pacer`
