@@ -203,10 +203,14 @@ if { [dict size $leaf_worst] > 0 } {
 # registers, the pacer's gated tree 24 ps before it and the four merge slices'
 # 15 ps before to 12 ps after; hold from u_merge1.drop into u_head.drop_count
 # missed by 18 ps. The free tree now loses buffers of the chain that only it
-# uses while it is later than the mean by more than half such a buffer's
-# delay, and a gated tree gets buffers in front of its clock gate while it is
-# earlier than the mean by more than half a buffer. A buffer that leaves the
-# branch further from the mean comes out again.
+# uses while it is later than the mean, and a gated tree gets buffers in front
+# of its clock gate while it is earlier than the mean by more than half a
+# buffer. A buffer that leaves the branch further from the mean comes out
+# again. The free tree stops early rather than late, because the ECO stage's
+# trim can delay a group but cannot advance one: run 11 left it 10.2 ps late
+# on the estimate with two buffers out, and once routed the gated trees came
+# 20 ps earlier while the chain did not, so u_head sat 32.8 ps after the mean
+# at SS and the paths into locked[k] broke the skew limit by up to 12 ps.
 proc output_loads { net } {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -262,8 +266,7 @@ foreach clock [all_clocks] {
       if { $candidate == {} } {
         break
       }
-      set step [expr { [late_arrival [inst_pin $candidate Y]] - [late_arrival [inst_pin $candidate A]] }]
-      if { $free_mean - $mean <= $step / 2.0 } {
+      if { $free_mean <= $mean } {
         break
       }
       bypass_buffer $candidate
