@@ -127,18 +127,58 @@ and the floorplan items) but one:
    FAIL  electrical   13 of 14 items passed, 649 s
            fail pending/slew/*: nothing fails under the pending row fgdmx_top:electrical:slew/*: remove the row
 
-So no pin of the top is over a slew, capacitance or fanout limit any more,
-and the only failing item was the row in ``signoff/pending`` that had held
-run 09's slew pin. With that check failed the top's verdict could not be a
-pass, so the run was stopped after 36 minutes, the row was removed (commit
-1cf6fc9, which changes only ``signoff/pending``), and ``signoff run
---record signoff/fgdmx_top.toml`` was started again by hand on 1cf6fc9 at
-21:38 UTC, on the same layouts, with its own ``--out``
-(``build/signoff/fgdmx_top_b``). By 22:21 UTC it had finished 28 checks,
-all passed or not applicable, electrical among them (14 of 14 items, so no
-pin over a slew, capacitance or fanout limit at any corner); routing, drc,
-levels, goals, faults and record were still running when this record was
-written, so the top has no verdict from it.
+So no pin of the top is over a slew or capacitance limit any more (neither
+the Liberty views nor the SDC set a fanout limit), and the only failing item
+was the row in ``signoff/pending`` that had held run 09's slew pin. With that
+check failed the top's verdict could not be a pass, so the run was stopped
+after 36 minutes, the row was removed (commit 1cf6fc9, which changes only
+``signoff/pending``), and ``signoff run --record signoff/fgdmx_top.toml``
+was started again by hand on 1cf6fc9 at 21:38 UTC, on the same layouts,
+with its own ``--out`` (``build/signoff/fgdmx_top_b``). It passed every
+check and ended at 22:38 UTC, after 60 minutes:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1033 s
+           note: neither Liberty nor the SDC limits fanout
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fgdmx_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+A run that writes the record compares nothing with it, so the record check
+was not applicable. ``runs/signoff.csv`` now holds this run's figures of the
+top, and the partition's rows are unchanged. The top's figures beside run
+09's, both from signoff's ``report.json``:
+
+==============================  ==============================  ==============================
+Top                             run 09 (7fa1a2c)                run 11 (331ae00, judged
+                                                                on 1cf6fc9)
+==============================  ==============================  ==============================
+Verdict                         OPEN (29 passed; electrical     PASS (30 passed)
+                                on one pin)
+Setup WNS func SS/TT/FF         +18.9/+153.2/+213.1 ps          +8.5/+150.3/+221.1 ps
+Hold func SS/TT/FF              +20.0/+13.2/+5.6 ps             +23.5/+14.0/+7.2 ps
+Shift at SS, setup / hold       +224.0 / +20.0 ps               +213.3 / +23.5 ps
+Port skew at SS (limit 57.2)    21.4 ps                         40.8 ps
+Clock slew at TT (limit 60)     59.8 ps                         51.1 ps
+Worst slew (limit 0.32 ns)      0.379 ns at SS, one pin over    0.292 ns at SS, none over
+Static drop VDD / VSS (2.0%)    1.57% / 1.55%                   1.57% / 1.55%
+Placed cells, cell area         31,581, 4,718.3 um2             31,538, 4,729.2 um2
+Power (TT, workload)            337.3 mW                        337.3 mW
+Coverage, lines / branches      99.6% / 99.5%                   99.6% / 99.5%
+Mutants caught                  27 of 30, 17 of 20              27 of 30, 17 of 20
+==============================  ==============================  ==============================
+
+TNS is 0, DRC 0 and global-route overflow 0. The worst register clock pin at
+TT is ``u_pacer.visit[10]``, at 51.1 ps against 47.4 ps in the ECO stage's
+extraction. Setup at SS is 10.4 ps below run 09's and the port skew almost
+twice run 09's, both inside their limits. The worst port register is
+``u_head.u_node.response_data_core[8]``, 40.8 ps after the top's mean, in
+the group that the clock trim left 32.8 ps late.
+
+So the top passes every check of ``signoff run`` on run 11's layouts. These
+layouts still miss two of the project's own checks, the cross-level skew
+check and the bad case ``slow_grant_wire`` of the flat-timing check (below),
+so the design is not signed off.
 
 .. figure:: img/11_fgdmx_top_final.png
    :width: 30%

@@ -26,6 +26,7 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 09   7fa1a2c  fgdmx_top   signoff       +18.9      0        +5.6     0         0      4,718
 10   5e5f299  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 11   331ae00  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
+11   331ae00  fgdmx_top   signoff       +8.5       0        +7.2     0         0      4,729
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -38,7 +39,9 @@ again in that build on 7fa1a2c, which redid the top from its ECO stage; the
 partition is signed off and released, the top is open on one slew pin. Run 10 rebuilt
 the partition from an empty build with run 09's figures; its top, rebuilt
 on d146469, was routed and finished but not judged. Run 11 is one make
-signoff from an empty build, its top on 331ae00. From run 04 on, WNS and hold are
+signoff from an empty build, its top on 331ae00. Its top was judged by hand
+on 1cf6fc9 and is signed off by signoff run (the misses of the project's own
+checks are in its record). From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

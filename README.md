@@ -14,17 +14,18 @@ partition `fgdmx_port` is hardened once and placed four times in the top
 
 The design is **not signed off**. Run 11 (`runs/11_clean_run.rst`) built
 both levels from an empty build with `make signoff`, the top on commit
-331ae00. The partition passes every check of `signoff run` (SIGNOFF PASS,
-28 passed) with exactly the figures of runs 09 and 10. The top's layout now
-has no pin over its slew limit (worst 291.7 ps against 320 ps at SS) and a
-worst register clock slew of 47.4 ps at TT (limit 60), both in its ECO
-stage's extraction. The top's first sign-off run failed only on a row of `signoff/pending` that nothing failed under any more; its second, on the same layouts without that row, had passed all 28 checks it had finished, electrical among them, when this was written, with routing, DRC, levels and goals still running. Of the project's own checks, the floorplan
-check, the SLVT count, the scan shift of both levels, the four-state runs on
-RTL and on both final netlists, flat timing in every mode and corner, and
-the idle-power check pass on run 11's layouts. Two do not: the cross-level
-skew check finds 27 of 980 paths beyond +-35 ps at SS (run 08: 386), and
-the flat-timing check's bad case `slow_grant_wire` still does not fail.
-Release 1.0 waits for those.
+331ae00. The partition passes every check of `signoff run` (SIGNOFF PASS, 28
+passed) with exactly the figures of runs 09 and 10. The top's layout now has
+no pin over its slew limit (worst 291.7 ps against 320 ps at SS) and a worst
+register clock slew of 47.4 ps at TT (limit 60), both in its ECO stage's
+extraction. On run 11's layouts the top passes every check of `signoff run`
+(SIGNOFF PASS, 30 passed), judged on commit 1cf6fc9. Of the project's own
+checks, the floorplan check, the SLVT count, the scan shift of both levels,
+the four-state runs on RTL and on both final netlists, flat timing in every
+mode and corner, and the idle-power check pass on run 11's layouts. Two do
+not: the cross-level skew check finds 27 of 980 paths beyond +-35 ps at SS
+(run 08: 386), and the flat-timing check's bad case `slow_grant_wire` still
+does not fail. Release 1.0 waits for those.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -53,21 +54,21 @@ layout with the same figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF), signed off; top WNS +18.9 ps, hold +5.6 ps (FF), timing checks pass | 09 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +224.0 / +20.0 ps (setup / hold at SS); crossings pass at both levels | 09 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +8.5 ps, hold +7.2 ps (FF); both levels pass `signoff run` | 11 |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +213.3 / +23.5 ps (setup / hold at SS); crossings pass at both levels | 11 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
 | Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
 | Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 09 |
-| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns and 47.4 ps in its ECO stage's extraction (run 09: 0.379 ns at one pin and 59.8 ps) | 11 |
-| Port skew 57.2 ps | partition 24.6 ps, top 21.4 ps (SS) | 09 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 11 |
+| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 51.1 ps in sign-off (47.4 ps in its ECO stage's extraction; run 09: 0.379 ns at one pin and 59.8 ps) | 11 |
+| Port skew 57.2 ps | partition 24.6 ps, top 40.8 ps (SS) | 11 |
 | SLVT instances: zero | 0 in both final netlists (16,122 and 31,544 instances) | 11 |
 | Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.91 of 50.21 mW; SRAM power left out) | 11 |
 | Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 11 |
-| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 09 |
-| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 09 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 11 |
+| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 11 |
 
 ## Using it
 
@@ -94,9 +95,6 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- The top has no sign-off verdict on run 11's layouts: its second run had
-  passed 28 checks, with routing, DRC, levels and goals still running,
-  when this README was written.
 - The cross-level skew check (`make check-skew`) finds 27 of 980 paths
   between registers of different levels beyond +-35 ps at SS on run 11's
   layouts (-41.0 to +47.2 ps; run 08: 386), and none at FF. 21 are grants from `u_pacer`
