@@ -238,6 +238,40 @@ func/SS setup +11.0 to +7.9 ps, func/FF hold -2.9 to +4.8 ps, shift/FF hold
 +2.1 to +9.1 ps. The FF hold miss of run 08 (u_port2's clock 20.9 ps after
 the top's mean at FF) is gone.
 
+The bad case does what its edit line says, but the path it slows has more
+slack than fifty times this wire takes. We traced it on the second sign-off
+run's top, whose SPEF differs from the first run's only in its date line.
+``spef_scale.py`` finds exactly one net on ``u_port2:grant_valid``, the
+top's ``grant_valid[2]``, and multiplies its five resistors and every
+capacitance by 50. sta reads the edited SPEF, and the slower wire lands on
+the path from ``u_pacer.grant_valid[2]$_SDFF_PN0_`` to
+``u_port2/grant_valid_q$_DFF_P_``, which becomes u_port2's worst. On this
+layout the pacer's output inverter ``_27947_`` is placed next to port 2's
+pin, so the net on the pin is a stub. The long stretch (12.3 fF) is the net
+before that inverter, which the case does not touch. Along the path at
+func/SS:
+
+===========================================  ==================  =======================
+Flat, func/SS                                clean               slow_grant_wire
+===========================================  ==================  =======================
+``grant_valid[2]`` in the SPEF               219 ohm, 1.0 fF     10.9 kohm, 50.4 fF
+``_27947_`` (INVx1)                          55.8 ps             167.5 ps
+wire to ``u_port2/input3713/A``              1.1 ps, slew 67 ps  385.3 ps, slew 1,324 ps
+``u_port2/input3713`` (BUFx2)                89.2 ps             264.0 ps
+grant after the partition's reference clock  177.9 ps            673.8 ps
+slack at ``grant_valid_q/D``                 +686.4 ps           +13.9 ps
+===========================================  ==================  =======================
+
+The reference clock is the register that the partition's 700 ps grant
+budget counts from (``u_regs.cal_wdata[11]``, latest arrival 702.3 ps in the
+flat run). Fifty times the stub takes 672.5 ps off the path, yet the grant
+still reaches the partition 26.2 ps inside its budget. The flat check judges
+the whole path and not the budget. Inside the partition the path loses 12.3
+ps past its share, because the 1,324 ps slew slows ``input3713``, and the
+26.2 ps left of the top's share cover that, so +13.9 ps remain. The case was
+run again by ``flat_cases.sh`` on the second run's top with the same result
+(``+13.9 ps passes``). It is not made stronger and stays a listed miss.
+
 Stage times
 -----------
 

@@ -104,7 +104,10 @@ surviving mutants are described in `tb/README.md`.
   (`signoff/pending`, `runs/11_clean_run.rst`).
 - The flat-timing check passes in every mode and corner on run 11's
   layouts, but `make check-flat` still fails because its bad case
-  `slow_grant_wire` does not fail; it stays a listed miss.
+  `slow_grant_wire` does not fail. Its net on port 2's grant pin is a
+  1.0 fF stub on run 11's layout, and with fifty times that the grant still
+  reaches the partition inside its 700 ps budget and the path keeps
+  +13.9 ps. It stays a listed miss.
 - Run 11's first sign-off of the top failed only on the row in
   `signoff/pending` that had held run 09's slew pin, since nothing failed
   under it any more; the row was removed (1cf6fc9) and the top judged
