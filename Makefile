@@ -187,11 +187,14 @@ route-top: cts-top
 # second crashed in the timer after its first hold swap on the tops of runs 09
 # and 10, because it kept path ends across a timing update; it now collects
 # the cells first (7_eco_swap.tcl). A failure there still leaves the database
-# as the trim wrote it and is written into the swap report.
-eco-top: route-top
+# as the trim wrote it and is written into the swap report. The trim reads
+# the register pairs between the levels from the skew check's flat run, so it
+# needs the partition's netlist.
+eco-top: route-top finish-port
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
-	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
-	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_swap.tcl flow/scripts/clock_trim.tcl flow/scripts/block_insertion.tcl \
+	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(PORT)/8_final.v $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
+	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_swap.tcl flow/scripts/clock_trim.tcl \
+	  flow/check/port_skew.tcl flow/check/flat_design.tcl \
 	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=0 \
 	  bash -c "$(OPENROAD_TOP) flow/scripts/7_eco.tcl && ECO_CLOCK_TRIM=1 $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl \
 	    && { $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl || \

@@ -129,6 +129,11 @@ proc parts {pin clock time} {
   return [format "top %.1f + %s %.1f" $outside $region [expr {$time - $outside}]]
 }
 set channel [open $report w]
+# Every pair with its skew, for the top's clock trim, when FLAT_PAIRS names a file
+set pairs_channel ""
+if {[info exists ::env(FLAT_PAIRS)] && $::env(FLAT_PAIRS) ne ""} {
+  set pairs_channel [open $::env(FLAT_PAIRS) w]
+}
 puts $channel "mode $mode, corner $corner, $parasitics, skew limit +-$limit ps (capture less launch, late rising edges)"
 puts $channel ""
 puts $channel "Clock entry of each copy (top insertion to its first cells inside):"
@@ -160,7 +165,11 @@ dict for {key pair} $pairs {
     if {$over <= 20} { puts $channel "OVER $line" }
   }
   dict lappend groups $group [list $skew $line]
+  if {$pairs_channel ne ""} {
+    puts $pairs_channel [format "%s %s %s %.2f" [get_full_name $launch] [get_full_name $capture] $clock $skew]
+  }
 }
+if {$pairs_channel ne ""} { close $pairs_channel }
 puts $channel ""
 puts $channel "[dict size $others] path ends other than registers and ports were left out: [lrange [dict keys $others] 0 9]"
 puts $channel "$skipped register pairs between different clocks were left out"

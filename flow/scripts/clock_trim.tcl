@@ -1,25 +1,26 @@
 # Clock trim on extracted parasitics, sourced by 7_eco_swap.tcl at the top
-# The balance step places the partitions' clock pins on the placement
-# estimate, which misses single long clock nets by 15 to 48 ps once they are
-# routed (run 08 at SS: u_port0/core_clk 28.7 ps late, u_port3/ring_clk 48.3
-# ps early). Routing cannot be redone here, but an early group can be made
-# later without a wire change: its own clock buffers go from LVT to RVT, 7 to
-# 11 ps a buffer at SS. A group is the registers of one top module or the
-# registers behind one partition clock pin (the pin plus its view's insertion
-# delay). A group earlier than the top's register mean by more than the
-# tolerance gets the highest buffers that clock it alone swapped, a level at
-# a time, while it stays short of the mean and timing keeps its floors.
+# The balance step places the partitions' clock pins and the top's trees on
+# the placement estimate, which misses by 15 to 48 ps once routed. Routing
+# cannot be redone here, but a group can be made later without a wire change:
+# its own clock buffers go from LVT to RVT, 7 to 11 ps a buffer at SS. A
+# group is the registers of one top module or the registers behind one
+# partition clock pin.
+#
+# The trim aims at the register pairs between the levels, which the skew
+# check judges, not at a mean. Run 11's trim moved u_pacer 11 ps towards the
+# top's mean, and its grant registers, whose leaf is 16 ps after the pacer's
+# mean, then sat 35 to 41 ps after the partitions' grant registers. The pairs
+# and their skews at SS and FF come from the skew check's own flat run of
+# both netlists (port_skew.tcl) on this session's extraction and the
+# partition's; a swap then moves each pair by the change in the clock arrival
+# at its two ends, which this session sees (the late arrival for SS, the
+# early one for FF, whose late arrival differs only by the derate). A level of
+# a group's own buffers is swapped where that lowers the worst pair, while
+# timing keeps its floors, until every pair is inside the goal.
 
-set trim_tolerance 6.0
+set trim_goal 30.0
 set trim_clock_slew 52.0
 set trim_levels 6
-
-proc trim_arrival { pin } {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-source [file join [file dirname [info script]] block_insertion.tcl]
 
 # Tree below a net: every buffer's groups and its buffer children
 # Registers are grouped by their top module, partition pins by instance;
@@ -38,7 +39,7 @@ proc trim_walk { net clock_name } {
       set group "[$inst getName]/$clock_name"
       dict lappend trim_sinks $group [list block [$inst getName]]
     } elseif { [string match SDFH* $master] } {
-      set group [lindex [split [$inst getName] .] 0]
+      set group [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
       dict lappend trim_sinks $group [list register [$inst getName]]
     } elseif { [string match BUF* $master] || [string match ICG* $master] } {
       set output [$inst findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]]
@@ -57,26 +58,6 @@ proc trim_walk { net clock_name } {
     }
   }
   return [lsort $groups]
-}
-
-proc trim_group_arrival { group } {
-  global trim_sinks trim_clock_pins
-  set times {}
-  foreach sink [dict get $trim_sinks $group] {
-    lassign $sink kind name
-    if { $kind == "block" } {
-      set clock_name [lindex [split $group /] end]
-      set inst [[ord::get_db_block] findInst $name]
-      lappend times [expr { [trim_arrival [get_pins $name/$clock_name]] \
-        + [block_insertion [[$inst getMaster] getName] $clock_name ss] }]
-    } elseif { [dict exists $trim_clock_pins $name] } {
-      lappend times [trim_arrival [dict get $trim_clock_pins $name]]
-    }
-  }
-  if { $times == {} } {
-    return {}
-  }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
 # Worst clock slew at TT on the group's register clock pins. A partition's
@@ -108,15 +89,6 @@ proc trim_group_slew { group } {
   return $worst
 }
 
-proc trim_mean { } {
-  global trim_clock_pins
-  set times {}
-  dict for {name pin} $trim_clock_pins {
-    lappend times [trim_arrival $pin]
-  }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-}
-
 # Clock gates in a frontier give way to the buffers below them
 proc trim_expand { frontier } {
   global trim_children trim_groups_of
@@ -136,34 +108,173 @@ proc trim_expand { frontier } {
   return $buffers
 }
 
-set trim_report $reports/7_eco_clock_trim.txt
-set trim_channel [open $trim_report w]
-fconfigure $trim_channel -buffering line
-set trim_setup_floor [expr { min([setup_wns], 5.0) }]
-set trim_hold_floor [expr { min([hold_wns], 3.0) }]
-set trim_slew_count [llength [slew_pins]]
-puts $trim_channel [format "floors: setup %.1f ps, hold %.1f ps; tolerance %.1f ps; clock slew at TT %.1f ps; %d pins over the slew limit" \
-  $trim_setup_floor $trim_hold_floor $trim_tolerance $trim_clock_slew $trim_slew_count]
-set trim_swaps 0
+# Late rising clock arrival at SS (max) and early at FF (min), in ps
+proc trim_arrivals { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach min_max {max min} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+    if { $path == "NULL" || $path == "" } {
+      error "clock trim: no clock arrival at [get_full_name $pin]"
+    }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  return $times
+}
 
-# One group, raised a level of its own buffers at a time; returns the count
-# of buffers swapped. Procedures keep the SDC, which is read again after each
-# change, from overwriting the loop's variables.
-proc trim_group { group } {
-  global trim_sinks trim_groups_of trim_children trim_channel trim_tolerance trim_levels \
-    trim_setup_floor trim_hold_floor trim_clock_slew trim_slew_count
+# Flat run of the skew check on this session's netlist and extraction; returns
+# a dict of "launch capture" to {clock group_of_launch group_of_capture SS FF}
+proc trim_flat_pairs { tag } {
+  global out reports spef abstract_dir
+  set work $out/trim_$tag
+  file delete -force $work
+  file mkdir $work
+  write_verilog $work/top.v
+  foreach corner {SS FF} {
+    file link -symbolic $work/port_$corner.spef \
+      [file normalize $abstract_dir/fgdmx_port_[string tolower $corner].spef]
+  }
+  set script [file join [file dirname [info script]] .. check port_skew.tcl]
+  set runs {}
+  foreach corner {SS FF} {
+    lappend runs [format "env FLAT_TOP_NETLIST=%s FLAT_PORT_NETLIST=%s FLAT_TOP_SPEF=%s FLAT_PORT_SPEF=%s \
+      FLAT_MODE=func FLAT_CORNER=%s FLAT_REPORT=%s FLAT_PAIRS=%s FLAT_THREADS=2 FLAT_SDC=%s \
+      FLAT_LIB_DIR=%s timeout 1200 sta -no_init -no_splash -exit %s >%s 2>&1" \
+      $work/top.v [file dirname $abstract_dir]/8_final.v $spef $work/port_CORNER.spef $corner \
+      $reports/7_eco_clock_trim_${tag}_$corner.rpt $work/$corner.pairs $::env(SDC_FILE) \
+      $::env(PLATFORM_DIR)/lib/NLDM $script $work/$corner.log]
+  }
+  exec bash -c "[join $runs { & }] & wait"
+  set pairs [dict create]
+  foreach corner {SS FF} {
+    set channel [open $work/$corner.log]
+    set log [read $channel]
+    close $channel
+    if { ![regexp -line {^RESULT } $log] || [regexp -line {^(Error|FLAT ERROR)} $log] } {
+      error "clock trim: the flat skew run at $corner failed, see $work/$corner.log"
+    }
+    set channel [open $work/$corner.pairs]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line launch capture clock skew
+      dict lappend pairs "$launch $capture" $skew
+      if { $corner == "SS" } {
+        dict set pair_clock "$launch $capture" $clock
+      }
+    }
+    close $channel
+  }
+  set result [dict create]
+  dict for {key skews} $pairs {
+    if { [llength $skews] != 2 } {
+      error "clock trim: pair $key is not in both corners' runs"
+    }
+    lassign $key launch capture
+    set clock [dict get $pair_clock $key]
+    dict set result $key [list $clock [trim_end_group $launch $clock] [trim_end_group $capture $clock] {*}$skews]
+  }
+  if { [dict size $result] == 0 } {
+    error "clock trim: the flat skew run found no pair between the levels"
+  }
+  return $result
+}
+
+# A pair's end: a partition register counts as its copy's clock pin
+proc trim_end_group { name clock } {
+  if { [regexp {^(u_port[0-9]+)/} $name -> copy] } {
+    return $copy/$clock
+  }
+  return [lindex [split [lindex [split $name /] 0] .] 0]
+}
+proc trim_end_pin { name clock } {
+  if { [regexp {^(u_port[0-9]+)/} $name -> copy] } {
+    set name $copy/$clock
+  }
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" || $pin == "" } {
+    error "clock trim: no pin $name in the top"
+  }
+  return $pin
+}
+
+# Arrivals at the pairs' ends when the flat run read them. A tried level
+# that was undone leaves the timer stale, so it is brought up to date first.
+proc trim_base_arrivals { } {
+  global trim_end_pins
   setup_wns
-  set arrival [trim_group_arrival $group]
-  if { $arrival == {} } {
-    return 0
+  set base [dict create]
+  dict for {name pin} $trim_end_pins {
+    dict set base $name [trim_arrivals $pin]
   }
-  set before [expr { $arrival - [trim_mean] }]
-  if { $before >= -$trim_tolerance } {
-    puts $trim_channel [format "  %-22s %+6.1f ps, left alone" $group $before]
-    return 0
-  }
+  return $base
+}
 
-  # Highest buffers that clock this group alone
+# Pair skews now, from the flat run's and the change of arrival at each end
+proc trim_skews { } {
+  global trim_pairs trim_end_pins trim_base
+  # Arrivals are read from the timer as it stands: bring it up to date
+  setup_wns
+  set now [dict create]
+  dict for {name pin} $trim_end_pins {
+    lassign [trim_arrivals $pin] late early
+    lassign [dict get $trim_base $name] base_late base_early
+    dict set now $name [list [expr { $late - $base_late }] [expr { $early - $base_early }]]
+  }
+  set skews [dict create]
+  dict for {key pair} $trim_pairs {
+    lassign $pair clock launch_group capture_group ss ff
+    lassign $key launch capture
+    lassign [dict get $now "$launch $clock"] launch_ss launch_ff
+    lassign [dict get $now "$capture $clock"] capture_ss capture_ff
+    dict set skews $key [list [expr { $ss + $capture_ss - $launch_ss }] [expr { $ff + $capture_ff - $launch_ff }]]
+  }
+  return $skews
+}
+proc trim_worst { skews } {
+  set worst 0.0
+  dict for {key pair} $skews {
+    foreach skew $pair {
+      set worst [expr { max($worst, abs($skew)) }]
+    }
+  }
+  return $worst
+}
+
+# Sum over pairs and corners of the skew beyond the goal. A pair that no
+# group can mend (u_port3's pin has no buffer of its own) keeps the worst
+# where it is, so the search is led by the excess and only kept from
+# raising the worst.
+proc trim_excess { skews } {
+  global trim_goal
+  set excess 0.0
+  dict for {key pair} $skews {
+    foreach skew $pair {
+      set excess [expr { $excess + max(0.0, abs($skew) - $trim_goal) }]
+    }
+  }
+  return $excess
+}
+
+# Groups whose delay would bring a pair beyond the goal back: the capture's
+# where the capture is too early, the launch's where it is too late
+proc trim_candidates { skews } {
+  global trim_pairs trim_goal
+  set groups {}
+  dict for {key pair} $skews {
+    lassign [dict get $trim_pairs $key] clock launch_group capture_group
+    foreach skew $pair {
+      if { $skew < -$trim_goal } {
+        lappend groups $capture_group
+      } elseif { $skew > $trim_goal } {
+        lappend groups $launch_group
+      }
+    }
+  }
+  return [lsort -unique $groups]
+}
+
+# Highest buffers that clock a group alone
+proc trim_frontier { group } {
+  global trim_groups_of
   set frontier {}
   dict for {inst groups} $trim_groups_of {
     if { $groups != [list $group] } {
@@ -176,107 +287,182 @@ proc trim_group { group } {
       lappend frontier $inst
     }
   }
-
-  set offset $before
-  set level 0
-  set swapped {}
-  set why "no buffer of its own"
-  set frontier [trim_expand $frontier]
-  while { $frontier != {} && $level < $trim_levels && $offset < -$trim_tolerance } {
-    set changed {}
-    foreach inst $frontier {
-      set master [twin $inst R]
-      if { $master != {} } {
-        lappend changed [list $inst [$inst getMaster]]
-        $inst swapMaster $master
-      }
-    }
-    # The port budgets count from the top's mean clock arrival, which the SDC
-    # finds as it is read, so it is read again after every change (run 08:
-    # setup 10.2 ps on the old reference, 2.0 ps on the new).
-    read_constraints
-    set setup [setup_wns]
-    set hold [hold_wns]
-    set new_offset [expr { [trim_group_arrival $group] - [trim_mean] }]
-    set slew [trim_group_slew $group]
-    set slew_count [llength [slew_pins]]
-    if { $changed == {} || $setup < $trim_setup_floor || $hold < $trim_hold_floor \
-           || $slew > $trim_clock_slew || $slew_count > $trim_slew_count || $new_offset > $trim_tolerance } {
-      foreach change $changed {
-        lassign $change inst master
-        $inst swapMaster $master
-      }
-      read_constraints
-      set why [format "level %d undone (%+.1f ps, setup %.1f, hold %.1f, clock slew %.1f, %d pins over the slew limit)" \
-        [expr { $level + 1 }] $new_offset $setup $hold $slew $slew_count]
-      break
-    }
-    set offset $new_offset
-    incr level
-    foreach change $changed {
-      lappend swapped [[lindex $change 0] getName]
-    }
-    if { [llength $changed] <= 4 } {
-      puts $trim_channel [format "    level %d: %s, %+.1f ps" $level \
-        [join [lmap change $changed {[lindex $change 0] getName}] " "] $offset]
-    }
-    set why [format "setup %.1f, hold %.1f, clock slew %.1f" $setup $hold $slew]
-    set next {}
-    foreach inst $frontier {
-      set net [[$inst findITerm Y] getNet]
-      if { [dict exists $trim_children $net] } {
-        foreach child [dict get $trim_children $net] {
-          if { [dict get $trim_groups_of $child] == [list $group] } {
-            lappend next $child
-          }
+  return [trim_expand $frontier]
+}
+proc trim_next_level { group frontier } {
+  global trim_children trim_groups_of
+  set next {}
+  foreach inst $frontier {
+    set net [[$inst findITerm Y] getNet]
+    if { [dict exists $trim_children $net] } {
+      foreach child [dict get $trim_children $net] {
+        if { [dict get $trim_groups_of $child] == [list $group] } {
+          lappend next $child
         }
       }
     }
-    set frontier [trim_expand $next]
   }
-  puts $trim_channel [format "  %-22s %+6.1f ps to %+6.1f ps, %d levels, %d buffers to RVT (%s)" \
-    $group $before $offset $level [llength $swapped] $why]
-  return [llength $swapped]
+  return [trim_expand $next]
+}
+proc trim_swap { frontier } {
+  set changed {}
+  foreach inst $frontier {
+    set master [twin $inst R]
+    if { $master != {} } {
+      lappend changed [list $inst [$inst getMaster]]
+      $inst swapMaster $master
+    }
+  }
+  return $changed
+}
+proc trim_undo { changed } {
+  foreach change $changed {
+    lassign $change inst master
+    $inst swapMaster $master
+  }
 }
 
-proc trim_clock { clock_name } {
-  global trim_groups_of trim_children trim_sinks trim_clock_pins trim_channel block
-  set trim_groups_of [dict create]
-  set trim_children [dict create]
-  set trim_sinks [dict create]
-  set clock [get_clocks $clock_name]
+proc trim_table { skews } {
+  global trim_pairs trim_goal
+  set directions [dict create]
+  dict for {key pair} $skews {
+    lassign [dict get $trim_pairs $key] clock launch_group capture_group
+    dict lappend directions "$launch_group -> $capture_group ($clock)" $pair
+  }
+  set lines {}
+  foreach direction [lsort -dictionary [dict keys $directions]] {
+    set pairs [dict get $directions $direction]
+    set ss [lmap pair $pairs {lindex $pair 0}]
+    set ff [lmap pair $pairs {lindex $pair 1}]
+    set over [llength [lmap pair $pairs {expr { abs([lindex $pair 0]) > $trim_goal || abs([lindex $pair 1]) > $trim_goal ? 1 : [continue] }}]]
+    lappend lines [format "  %-40s %4d pairs  SS %+6.1f to %+6.1f  FF %+6.1f to %+6.1f  %d beyond the goal" \
+      $direction [llength $pairs] [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] \
+      [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff] $over]
+  }
+  return [join $lines \n]
+}
+
+set trim_report $reports/7_eco_clock_trim.txt
+set trim_channel [open $trim_report w]
+fconfigure $trim_channel -buffering line
+set trim_setup_floor [expr { min([setup_wns], 5.0) }]
+set trim_hold_floor [expr { min([hold_wns], 3.0) }]
+set trim_slew_count [llength [slew_pins]]
+puts $trim_channel [format "floors: setup %.1f ps, hold %.1f ps; goal +-%.1f ps; clock slew at TT %.1f ps; %d pins over the slew limit" \
+  $trim_setup_floor $trim_hold_floor $trim_goal $trim_clock_slew $trim_slew_count]
+
+# Groups and their own buffers, by clock
+set trim_groups_of [dict create]
+set trim_children [dict create]
+set trim_sinks [dict create]
+foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $source]]
     if { $bterm != "NULL" && [$bterm getNet] != "NULL" } {
-      trim_walk [$bterm getNet] $clock_name
+      trim_walk [$bterm getNet] [get_name $clock]
     }
   }
-
-  # The top's own scan registers set the mean
-  set trim_clock_pins [dict create]
-  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
-      dict set trim_clock_pins [$inst getName] $pin
-    }
-  }
-  if { [dict size $trim_clock_pins] == 0 } {
-    error "clock trim: no top register on $clock_name"
-  }
-  setup_wns
-  puts $trim_channel [format "%s: top registers' mean %.1f ps at SS" $clock_name [trim_mean]]
-
-  set swaps 0
-  foreach group [lsort [dict keys $trim_sinks]] {
-    if { [llength [dict get $trim_sinks $group]] >= 5 || [string match */* $group] } {
-      incr swaps [trim_group $group]
-    }
-  }
-  return $swaps
 }
 
-foreach trim_clock_name [lmap clock [all_clocks] {get_name $clock}] {
-  incr trim_swaps [trim_clock $trim_clock_name]
+# The top's own registers, for the clock slew of a group
+set trim_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    dict set trim_clock_pins [$inst getName] $pin
+  }
+}
+
+# Pairs, their ends and the arrivals the skews were read at
+set trim_pairs [trim_flat_pairs before]
+set trim_end_pins [dict create]
+dict for {key pair} $trim_pairs {
+  set clock [lindex $pair 0]
+  foreach name $key {
+    dict set trim_end_pins "$name $clock" [trim_end_pin $name $clock]
+  }
+}
+set trim_base [trim_base_arrivals]
+set skews [trim_skews]
+set worst [trim_worst $skews]
+set excess [trim_excess $skews]
+puts $trim_channel [format "before: %d pairs, worst %.1f ps (SS and FF), %.1f ps beyond the goal in all" \
+  [dict size $trim_pairs] $worst $excess]
+puts $trim_channel [trim_table $skews]
+
+set trim_frontiers [dict create]
+set trim_done [dict create]
+set trim_swaps 0
+while { $excess > 0.0 } {
+  set best {}
+  set best_excess [expr { $excess - 0.1 }]
+  foreach group [trim_candidates $skews] {
+    if { [dict exists $trim_done $group] } {
+      continue
+    }
+    if { ![dict exists $trim_frontiers $group] } {
+      dict set trim_frontiers $group [list 0 [trim_frontier $group]]
+    }
+    lassign [dict get $trim_frontiers $group] level frontier
+    if { $frontier == {} || $level >= $trim_levels } {
+      dict set trim_done $group [expr { $level == 0 ? "no buffer of its own" : "no level left" }]
+      continue
+    }
+    set changed [trim_swap $frontier]
+    set trial [trim_skews]
+    trim_undo $changed
+    puts $trim_channel [format "    try %-22s level %d, %d buffers: worst %.1f ps, %.1f ps beyond the goal" \
+      $group [expr { $level + 1 }] [llength $changed] [trim_worst $trial] [trim_excess $trial]]
+    if { $changed != {} && [trim_excess $trial] < $best_excess && [trim_worst $trial] <= $worst } {
+      set best $group
+      set best_excess [trim_excess $trial]
+    }
+  }
+  if { $best == {} } {
+    break
+  }
+
+  # The port budgets count from the top's mean clock arrival, which the SDC
+  # finds as it is read, so it is read again after the change (run 08: setup
+  # 10.2 ps on the old reference, 2.0 ps on the new).
+  lassign [dict get $trim_frontiers $best] level frontier
+  set changed [trim_swap $frontier]
+  read_constraints
+  set setup [setup_wns]
+  set hold [hold_wns]
+  set slew [trim_group_slew $best]
+  set slew_count [llength [slew_pins]]
+  if { $setup < $trim_setup_floor || $hold < $trim_hold_floor || $slew > $trim_clock_slew \
+         || $slew_count > $trim_slew_count } {
+    trim_undo $changed
+    read_constraints
+    dict set trim_done $best [format "level %d undone (setup %.1f, hold %.1f, clock slew %.1f, %d pins over the slew limit)" \
+      [expr { $level + 1 }] $setup $hold $slew $slew_count]
+    puts $trim_channel "  $best: [dict get $trim_done $best]"
+    continue
+  }
+  incr level
+  incr trim_swaps [llength $changed]
+  dict set trim_frontiers $best [list $level [trim_next_level $best $frontier]]
+  set skews [trim_skews]
+  set worst [trim_worst $skews]
+  set excess [trim_excess $skews]
+  puts $trim_channel [format "  %-22s level %d, %d buffers to RVT: worst pair %.1f ps, %.1f ps beyond the goal; setup %.1f, hold %.1f, clock slew %.1f" \
+    $best $level [llength $changed] $worst $excess $setup $hold $slew]
+}
+dict for {group why} $trim_done {
+  puts $trim_channel "  $group left: $why"
+}
+puts $trim_channel [format "predicted: worst %.1f ps, %.1f ps beyond the goal" $worst $excess]
+puts $trim_channel [trim_table $skews]
+
+# The flat run again on the trimmed netlist
+if { $trim_swaps > 0 } {
+  set trim_pairs [trim_flat_pairs after]
+  set trim_base [trim_base_arrivals]
+  set skews [trim_skews]
+  puts $trim_channel [format "after, flat run: worst %.1f ps" [trim_worst $skews]]
+  puts $trim_channel [trim_table $skews]
 }
 puts $trim_channel [format "clock trim: %d buffers swapped; setup %.1f ps, hold %.1f ps" \
   $trim_swaps [setup_wns] [hold_wns]]
