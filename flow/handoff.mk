@@ -33,6 +33,7 @@ handoff-sdc:
 	flow/scripts/handoff_sdc_compare.py --work $(HANDOFF_WORK) --out $(REPORTS)/handoff_sdc.txt \
 	  $(foreach level,fgdmx_port fgdmx_top,$(foreach set,$(HANDOFF_MODES),$(level).$(set)))
 	! flow/scripts/handoff_sdc_compare.py --work tests/cases/handoff_sdc --out $(HANDOFF_WORK)/shifted.txt shifted.func.ss
+	grep -q "shifted.func.ss: port slacks differ by up to 0.0200 ps" $(HANDOFF_WORK)/shifted.txt
 
 # Tables of the integration notes: pins by side and layer, clock arrival at
 # the registers, scan chains

@@ -16,6 +16,8 @@ proc late_arrival { pin } {
 
 source [file join [file dirname [info script]] block_insertion.tcl]
 
+# The SRAMs' and partitions' clock pins are listed as registers too
+set other_sinks [concat $macro_masters $block_masters]
 set channel [open $::env(OUT_FILE) w]
 puts $channel [format "%-8s %-22s %6s %8s %8s %8s %8s" clock group count mean min max "to mean"]
 foreach clock [all_clocks] {
@@ -24,7 +26,7 @@ foreach clock [all_clocks] {
   set all {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if { ![string match SDFH* [get_property $cell ref_name]] } {
+    if { [get_property $cell ref_name] in $other_sinks } {
       continue
     }
     set time [late_arrival $pin]
@@ -37,11 +39,20 @@ foreach clock [all_clocks] {
   set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
   puts $channel [format "%-8s %-22s %6d %8.1f %8.1f %8.1f %8s" $clock_name "top, all" [llength $all] $mean \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] ""]
+  # Groups of fewer than five registers, such as the reset synchronizers, go together
+  set small {}
   foreach name [lsort [dict keys $groups]] {
     set times [dict get $groups $name]
     if { [llength $times] < 5 } {
-      continue
+      lappend small {*}$times
+      dict unset groups $name
     }
+  }
+  if { $small != {} } {
+    dict set groups "others" $small
+  }
+  foreach name [dict keys $groups] {
+    set times [dict get $groups $name]
     set group_mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
     puts $channel [format "%-8s %-22s %6d %8.1f %8.1f %8.1f %+8.1f" $clock_name "top, $name" [llength $times] \
       $group_mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr { $group_mean - $mean }]]

@@ -33,4 +33,13 @@ CHECK_LIBERTY="${libraries[*]}" CHECK_NETLIST=$BUILD_DIR/8_final.v CHECK_DESIGN=
   CHECK_SDC=$stem.sdc CHECK_SLACK=$stem.handoff_slack.txt \
   sta -no_init -no_splash -threads 1 -exit "$FLOW_DIR/scripts/handoff_sdc_check.tcl" >"$stem.check.log" 2>&1 ||
   { tail -n 20 "$stem.check.log"; exit 1; }
+
+# OpenSTA only warns about a constraint that matches nothing, so every warning
+# but the Liberty files' own 1212 stops the hand-off.
+stray=$(grep -h -E '^(Warning|\[WARNING)' "$log" "$stem.check.log" | grep -v -E 'STA-1212|Warning 1212' || true)
+if [ -n "$stray" ]; then
+  echo "$stray" | head -n 10
+  echo "$DESIGN $mode $corner: warnings in the SDC sessions, see $log and $stem.check.log"
+  exit 1
+fi
 echo "$DESIGN $mode $corner: $stem.sdc"

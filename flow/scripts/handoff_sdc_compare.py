@@ -23,6 +23,21 @@ def slacks(path):
     return table
 
 
+def unclocked(path):
+    """Registers without a clock arrival, over every clock of the latency table."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("clock corner registers unclocked"):
+        raise ValueError(f"{path} has no latency table")
+    total = 0
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 10:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        total += int(fields[3])
+    return total
+
+
 def compare(project, handoff):
     if set(project) != set(handoff):
         missing = sorted(set(project) ^ set(handoff))
@@ -48,24 +63,32 @@ def main():
     parser.add_argument("sets", nargs="+", help="DESIGN.MODE.CORNER")
     args = parser.parse_args()
 
-    rows = ["design      mode   corner  ports_setup  ports_hold  worst_setup_diff_ps  worst_hold_diff_ps"]
+    rows = ["design      mode   corner  ports_setup  ports_hold  worst_setup_diff_ps  worst_hold_diff_ps"
+            "  unclocked_registers"]
     problems = []
+    notes = set()
     for name in args.sets:
         stem = os.path.join(args.work, name)
         try:
             project = slacks(stem + ".project_slack.txt")
             handoff = slacks(stem + ".handoff_slack.txt")
             counted, worst = compare(project, handoff)
+            missing_clock = unclocked(stem + ".latency.txt")
         except (OSError, ValueError) as error:
             problems.append(f"{name}: {error}")
             continue
         if not counted[0]:
             problems.append(f"{name}: no port has a setup check")
         design, mode, corner = name.split(".")
+        if missing_clock:
+            notes.add(mode)
         rows.append(f"{design:<11} {mode:<6} {corner.upper():<7} {counted[0]:>11}  {counted[1]:>10}  "
-                    f"{worst[0]:>19.4f}  {worst[1]:>18.4f}")
+                    f"{worst[0]:>19.4f}  {worst[1]:>18.4f}  {missing_clock:>19}")
         if max(worst) > TOLERANCE_PS:
             problems.append(f"{name}: port slacks differ by up to {max(worst):.4f} ps")
+    for mode in sorted(notes):
+        rows.append(f"NOTE: in {mode} mode registers without a clock arrival are not timed by either SDC, since "
+                    f"OpenSTA disables the clock arcs of the ICG cells under the case analysis of test_mode")
     verdict = "FAIL" if problems else "PASS"
     rows.append(f"HANDOFF SDC {verdict}: port slacks of the hand-off SDC against the project's, "
                 f"tolerance {TOLERANCE_PS} ps" + ("; " + "; ".join(problems) if problems else ""))

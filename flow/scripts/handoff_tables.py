@@ -24,10 +24,15 @@ def latencies(work):
             path = os.path.join(work, f"{level}.func.{corner}.latency.txt")
             with open(path) as handle:
                 lines = handle.read().splitlines()
-            if len(lines) < 2 or not lines[0].startswith("clock corner registers"):
+            if len(lines) < 2 or not lines[0].startswith("clock corner registers unclocked"):
                 raise ValueError(f"{path} has no latency table")
             for line in lines[1:]:
-                clock, _, registers, low, mean, high, early, late, _ = line.split()
+                fields = line.split()
+                if len(fields) != 10:
+                    raise ValueError(f"{path}: unparsed line {line!r}")
+                clock, _, registers, unclocked, low, mean, high, early, late, _ = fields
+                if unclocked != "0":
+                    raise ValueError(f"{path}: {unclocked} registers of {clock} have no clock arrival")
                 rows.append([f"``{level}``", f"``{clock}``", corner.upper(), registers, low, mean, high,
                              f"{early} / {late}"])
     header = ["Level", "Clock", "Corner", "Registers", "Min (ps)", "Mean (ps)", "Max (ps)",
