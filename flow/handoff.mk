@@ -58,6 +58,10 @@ report-power:
 	mkdir -p $(REPORTS)
 	flow/scripts/handoff_power.py idle --checks $(CHECKS_OUT)/power --signoff $(SIGNOFF_OUT) \
 	  --out $(REPORTS)/idle_power.txt
+	rm -f $(REPORTS)/idle_power_case.txt
+	! flow/scripts/handoff_power.py idle --checks $(CHECKS_OUT)/power \
+	  --signoff tests/cases/handoff_power/estimate_missing --out $(REPORTS)/idle_power_case.txt >/dev/null
+	grep -q "^IDLE POWER FAIL: fgdmx_top: signoff's macro figure" $(REPORTS)/idle_power_case.txt
 
 report-sram:
 	mkdir -p $(REPORTS)
