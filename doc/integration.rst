@@ -11,21 +11,24 @@ Liberty cell and because flat timing of both levels needs them. The function
 and the pins are described in the Musi-FGDMX specification and the Musi-FGDMX
 interface document.
 
-Figures in this document come from run 07 unless a row says otherwise. The
-tables that ``make handoff-tables`` writes into ``build/reports`` are marked as
-generated. A later run replaces them whole.
+Figures in this document come from run 11 unless a row says otherwise. Run
+11's top is that of commit 331ae00, and its partition is the same layout as in
+runs 09 and 10. The design is not signed off yet, because the project's own
+check of clock skew between the levels still finds paths beyond its limit at
+SS on these layouts. The tables that ``make handoff-tables`` writes into
+``build/reports`` are marked as generated. A later run replaces them whole.
 
 Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff``, one folder a level,
-with ``MANIFEST`` giving the size and SHA-256 of every file. The script fails
-when a view is missing or empty.
+with ``MANIFEST`` giving the size and SHA-256 of every file and saying how each
+kind of file was made. The script fails when a view is missing or empty.
 
 ================================================  ==================================================
 File (``LEVEL`` is fgdmx_port or fgdmx_top)       Content
 ================================================  ==================================================
-``LEVEL.odb``                                     routed and signed-off OpenROAD database
+``LEVEL.odb``                                     routed OpenROAD database of the final layout
 ``LEVEL.gds``                                     layout, with the partitions merged in at the top
 ``LEVEL.lef``                                     abstract, pins and obstructions
 ``LEVEL.v``                                       final netlist
@@ -35,11 +38,15 @@ File (``LEVEL`` is fgdmx_port or fgdmx_top)       Content
 ``LEVEL_scan_chains.json``                        scan chains, flop by flop
 ================================================  ==================================================
 
-The corners are SS (0.63 V, 100 C), TT (0.7 V, 0 C) and FF (0.77 V, 25 C).
-Setup is signed off at SS and hold at SS and FF, and TT serves power. ASAP7
-has one set of extraction rules, so the three SPEF files of a level hold the
-same parasitics. The SRAM macros have a typical view only, which the SDC
-derates by 10% early and late at every corner.
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+Setup is judged at SS and hold at SS and FF, and TT serves power. Each Liberty
+view is written from the routed database in a session of its own corner, and
+carries the level's propagated clock tree in its arcs with no source latency.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
+the same parasitics, which are also those that signoff extracts. The SRAM
+macros have a typical view only, which the SDC derates by 10% early and late
+at every corner. They have no layout in the kit either, so they are empty
+cells of their own name in both GDS files.
 
 The hand-off SDC
 ~~~~~~~~~~~~~~~~
@@ -55,52 +62,66 @@ delay is the budget less the same arrival. The arrivals differ between
 corners, so there is one file for every mode and corner, and each file names
 its reference registers and their arrivals in its header. For example, the
 partition's ``grant_*`` budget of 700 ps in func at SS becomes an input delay
-of 1,005.2 ps, which is 700 ps after the late arrival of 305.2 ps at
-``u_justify.u_packer.previous[88]$_DFF_P_/CLK``.
+of 1,005.0 ps, which is 700 ps after the late arrival of 305.0 ps at
+``u_justify.u_slot_store.pair_rdata[0][97]$_DFF_P_/CLK``.
 
 We chose numbers over ``-reference_pin`` because the reference register is
 internal to the level. A ``-reference_pin`` works only in a session with the
 level's netlist and parasitics, and it names a different register at each
-corner (``previous[88]`` at SS, ``previous[77]`` at TT and
-``forward_c5[4]`` at FF in the partition). Numbers read the same in any tool.
+corner (``pair_rdata[0][97]`` at SS, ``word_data[23]`` at TT and
+``payload_c5[47]`` at FF in the partition). Numbers read the same in any tool.
 
 ``make handoff-sdc`` checks each file. It reads the file in plain ``sta`` with
 the hand-off netlist, SPEF and Liberty of its corner, and compares the worst
 setup and hold slack through every data port with a session that reads our own
-SDC on the routed database. The slacks must agree within 0.01 ps.
+SDC on the routed database. The slacks must agree within 0.01 ps, and a
+warning of either session other than Liberty's own stops the hand-off, since
+OpenSTA only warns about a constraint that matches nothing.
 
-==========  =====  ======  ===========  ==========  ==========================
-Level       Mode   Corner  Setup ports  Hold ports  Largest difference (ps)
-==========  =====  ======  ===========  ==========  ==========================
-fgdmx_port  func   SS      349          347         0.0001
-fgdmx_port  func   TT      349          347         0.0001
-fgdmx_port  func   FF      349          347         0.0001
-fgdmx_port  shift  SS      64           62          0.0005
-fgdmx_port  shift  TT      64           62          0.0001
-fgdmx_port  shift  FF      64           62          0.0001
-fgdmx_top   func   SS      1276         1274        0.0009
-fgdmx_top   func   TT      1276         1274        0.0002
-fgdmx_top   func   FF      1276         1274        0.0002
-fgdmx_top   shift  SS      678          676         0.0010
-fgdmx_top   shift  TT      678          676         0.0001
-fgdmx_top   shift  FF      678          676         0.0010
-==========  =====  ======  ===========  ==========  ==========================
+The comparison of run 11 (``build/reports/handoff_sdc.txt``):
+
+==========  =====  ======  ===========  ==========  =======================  ===============
+Level       Mode   Corner  Setup ports  Hold ports  Largest difference (ps)  Unclocked flops
+==========  =====  ======  ===========  ==========  =======================  ===============
+fgdmx_port  func   SS      349          347         0.0001                   0
+fgdmx_port  func   TT      349          347         0.0002                   0
+fgdmx_port  func   FF      349          347         0.0001                   0
+fgdmx_port  shift  SS      64           62          0.0005                   3,060
+fgdmx_port  shift  TT      64           62          0.0005                   3,060
+fgdmx_port  shift  FF      64           62          0.0001                   3,060
+fgdmx_top   func   SS      1276         1274        0.0001                   0
+fgdmx_top   func   TT      1276         1274        0.0002                   0
+fgdmx_top   func   FF      1276         1274        0.0010                   0
+fgdmx_top   shift  SS      678          676         0.0010                   5,869
+fgdmx_top   shift  TT      678          676         0.0010                   5,869
+fgdmx_top   shift  FF      678          676         0.0009                   5,869
+==========  =====  ======  ===========  ==========  =======================  ===============
+
+Note that the shift files do not time most of the scan flops in OpenSTA. The
+shift SDC sets ``test_mode`` to 1 by case analysis, and OpenSTA then disables
+the clock arcs of the kit's ``ICGx*`` cells, so the flops behind a clock gate
+(3,060 of the partition's 3,472 and 5,869 of the top's own 6,376) get no clock
+and their shift paths are not checked. The project's own shift SDC behaves the
+same way, so this is open for both levels. In func every flop has a clock, and
+the hand-off stops if one has none.
 
 Floorplan and pins
 ------------------
 
-============  ====================  =======================  ==================
-Level         Die (um)              Signal layers            Supply layers
-============  ====================  =======================  ==================
-fgdmx_port    142.56 x 116.64       M1 to M5                 M1 to M5, pins M5
-fgdmx_top     236.736 x 503.28      M1 to M7                 M8 and M9, pins M9
-============  ====================  =======================  ==================
+============  ====================  ==============  ===========================  ==================
+Level         Die (um)              Signal routing  Supply grid                  LEF obstructions
+============  ====================  ==============  ===========================  ==================
+fgdmx_port    142.56 x 116.64       M2 to M5        M1, M2, M5; pins M5          M1 to M5
+fgdmx_top     236.736 x 503.28      M2 to M7        M1, M2, M5 to M9; pins M9    M1 to M9
+============  ====================  ==============  ===========================  ==================
 
-The top uses every layer of the stack, so the chip routes nothing over it. The
-LEF covers M1 to M9 with obstructions. The top keeps its rows 1.08 um from a
-partition, and its grid keeps 0.27 um clear of one.
+The partition leaves M6 to M9 free, and over every partition the top uses M6
+and M7 for straps and signal wires and M8 and M9 for its grid. The top itself
+leaves no layer free, so the chip routes nothing over it. The top keeps its
+rows 1.08 um from a partition and from a pacer SRAM, and its grid keeps 0.27
+um clear of a partition and 1.08 um clear of a pacer SRAM.
 
-Partition pins (generated by ``flow/scripts/handoff_pins.tcl``, run 07). The
+Partition pins (generated by ``flow/scripts/handoff_pins.tcl``, run 11). The
 span is the range of pin centres along the edge.
 
 .. Generated by flow/scripts/handoff_pins.tcl from the routed fgdmx_port
@@ -121,7 +142,7 @@ VDD     M5     26
 VSS     M5     26
 ======  =====  ======
 
-Top pins (generated by ``flow/scripts/handoff_pins.tcl``, run 07).
+Top pins (generated by ``flow/scripts/handoff_pins.tcl``, run 11).
 
 .. Generated by flow/scripts/handoff_pins.tcl from the routed fgdmx_top
 
@@ -148,32 +169,33 @@ Both clocks enter each level at one pin. ``core_clk`` runs at 873.5 MHz
 (1.1448 ns) and ``ring_clk`` at 100 MHz, asynchronous to it. In shift mode
 both run at 100 MHz and stay unrelated.
 
-The table gives the propagated clock arrival at the level's own registers in
-func mode, with the pin driven by a ``BUFx4_ASAP7_75t_R`` and no source
-latency, and the early and late arrival at the reference register that the
-port budgets count from. At the top the registers are the top's own, since a
-partition is timed through its Liberty view. The mean leaves the partitions
-and SRAMs out, but the minimum and maximum at the top are taken over every
-clock pin that OpenSTA lists as a register, which may include them. Generated by
-``flow/scripts/handoff_tables.py``, run 07.
+The table gives the insertion delay from each clock pin to the level's own
+flops in func mode, with the pin driven by a ``BUFx4_ASAP7_75t_R`` and no
+source latency. A flop's arrival is taken as the mean of its early and late
+arrival, and the table gives the earliest, the mean and the latest. The port
+budgets count from the mean, through the early and late arrival at the
+reference register nearest it (last column). The SRAMs' clock pins are left
+out, and so at the top are the partitions', since a partition is timed
+through its Liberty view, which carries the partition's own insertion delay
+given in its rows. Generated by ``flow/scripts/handoff_tables.py``, run 11.
 
 .. Generated by flow/scripts/handoff_tables.py from the hand-off SDC runs
 
 ==============  ============  ======  =========  ========  =========  ========  ===========================
 Level           Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Reference early / late (ps)
 ==============  ============  ======  =========  ========  =========  ========  ===========================
-``fgdmx_port``  ``core_clk``  SS      3212       269.3     284.4      327.4     263.6 / 305.2
-``fgdmx_port``  ``ring_clk``  SS      270        139.5     142.2      144.9     132.5 / 151.9
-``fgdmx_port``  ``core_clk``  TT      3212       197.1     207.7      247.4     192.8 / 222.5
-``fgdmx_port``  ``ring_clk``  TT      270        102.6     105.0      107.3     97.9 / 112.0
-``fgdmx_port``  ``core_clk``  FF      3212       157.0     165.8      204.0     154.1 / 177.5
-``fgdmx_port``  ``ring_clk``  FF      270        83.0      85.2       87.3      79.5 / 90.8
-``fgdmx_top``   ``core_clk``  SS      6116       281.3     611.4      664.5     570.3 / 650.6
-``fgdmx_top``   ``ring_clk``  SS      278        281.3     464.9      475.5     435.4 / 494.4
-``fgdmx_top``   ``core_clk``  TT      6116       227.0     473.3      505.6     442.3 / 504.4
-``fgdmx_top``   ``ring_clk``  TT      278        227.0     352.9      363.0     330.7 / 375.1
-``fgdmx_top``   ``core_clk``  FF      6116       196.0     394.8      417.4     369.0 / 420.6
-``fgdmx_top``   ``ring_clk``  FF      278        196.0     289.6      299.3     271.5 / 307.7
+``fgdmx_port``  ``core_clk``  SS      3202       259.1     284.1      298.0     263.2 / 305.0
+``fgdmx_port``  ``ring_clk``  SS      270        162.4     164.6      168.3     153.6 / 175.6
+``fgdmx_port``  ``core_clk``  TT      3202       191.1     208.0      219.3     193.1 / 223.0
+``fgdmx_port``  ``ring_clk``  TT      270        121.1     123.2      126.2     115.1 / 131.2
+``fgdmx_port``  ``core_clk``  FF      3202       154.4     166.3      176.1     154.5 / 178.0
+``fgdmx_port``  ``ring_clk``  FF      270        99.3      101.2      103.9     94.7 / 107.7
+``fgdmx_top``   ``core_clk``  SS      6106       624.9     641.5      685.4     599.2 / 683.9
+``fgdmx_top``   ``ring_clk``  SS      270        514.6     527.5      534.6     494.9 / 560.2
+``fgdmx_top``   ``core_clk``  TT      6106       472.5     491.2      516.7     458.5 / 523.9
+``fgdmx_top``   ``ring_clk``  TT      270        387.7     399.2      406.5     374.4 / 424.1
+``fgdmx_top``   ``core_clk``  FF      6106       384.8     405.8      422.6     379.1 / 432.4
+``fgdmx_top``   ``ring_clk``  FF      270        316.3     327.1      334.5     306.9 / 347.4
 ==============  ============  ======  =========  ========  =========  ========  ===========================
 
 Port budgets
@@ -247,7 +269,9 @@ the clocks must run during a reset.
 Scan
 ----
 
-Scan is full and every chain holds flops of one clock domain. In shift mode
+Scan is full and every chain holds flops of one clock domain. The partition
+has 16 bits of ``scan_in`` and ``scan_out`` and the top 88, beside one
+``scan_en`` and one ``test_mode`` pin at each level. In shift mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
 ``test_mode`` holds every clock gate open, and it must stay high between
 shifts as well. In func both must be low. Each chain inverts what it passes
@@ -257,7 +281,7 @@ flops in order, the flops that capture the scan input inverted, and whether
 
 At the top, bits ``16p`` to ``16p+15`` of ``scan_in`` and ``scan_out`` pass
 through partition p, and bits 64 to 87 are the top's own chains. Generated by
-``flow/scripts/handoff_tables.py``, run 07.
+``flow/scripts/handoff_tables.py``, run 11.
 
 .. Generated by flow/scripts/handoff_tables.py from the scan chain reports
 
@@ -284,6 +308,12 @@ Level           Clock         Chains                                            
 .. fgdmx_port: 3472 flops on the chains, longest 270
 .. fgdmx_top: 20264 flops on the chains, longest 325
 
+The partition's 16 chains hold 3,472 flops and the top's 88 hold 20,264, so a
+load takes 270 shift cycles in the partition and 325 at the top. In run 11 the
+project's scan run shifted every chain of both levels as the chain reports
+give them. Shift timing of the flops behind the clock gates is open, as noted
+for the hand-off SDC.
+
 Power
 -----
 
@@ -301,13 +331,34 @@ because a cell in a partition sees both drops.
 =========  =====  ===============================  ======
 Level      Share  Static drop                      Run
 =========  =====  ===============================  ======
-Partition  0.5%   0.34% on both rails              run 07
-Top        2.0%   VDD 1.57%, VSS 1.55%             run 07
+Partition  0.5%   0.34% on both rails              run 11
+Top        2.0%   VDD 1.57%, VSS 1.55%             run 11
 =========  =====  ===============================  ======
 
-Both drop figures are estimates. They take the SRAM power from the
-specification's figures per macro (6 mW per ``fakeram_256x128``, 3 mW per
+Both drop figures are estimates. They rest on signoff's power of the same
+layouts (80.1 mW a partition, 337.3 mW the top with its partitions), in which
+each SRAM counts with its Liberty model's power and, on top of that, the
+specification's estimate per macro (6 mW per ``fakeram_256x128``, 3 mW per
 ``fakeregfile_128x64``, 2 mW per ``fakeram7_256x32`` and 4 mW per
-``fakeram7_2048x39``), because the macros have abstract, typical-only models.
-The power of the design at TT is in ``build/reports/idle_power.txt`` and
-``build/reports/sram_power.txt`` (``make reports``).
+``fakeram7_2048x39``). Both SRAM figures are estimates, because the macros
+have abstract, typical-only models.
+
+The design's power at TT in run 11, from ``make reports``:
+
+=========================================  ==========  ==============================
+Part                                       Power (mW)  Source
+=========================================  ==========  ==============================
+Standard cells, full load                  50.2        sustained workload window
+Standard cells, idle                       4.9         ports locked, no client
+SRAM, Liberty models at full load          141.8       sustained workload window
+SRAM, specification's estimates            168.0       42 macros
+Signoff's figure                           337.3       whole workload run, both SRAM
+                                                       figures added
+=========================================  ==========  ==============================
+
+Signoff's 337.3 mW hold 35.8 mW of standard cells, 133.5 mW of Liberty's SRAM
+models and the 168.0 mW of estimates. Its standard-cell figure is lower than
+the full-load window's because it averages the whole run, including power-on
+and provisioning. ``build/reports/idle_power.txt`` splits every figure by
+level and into sequential, combinational and clock power, and
+``build/reports/sram_power.txt`` gives both SRAM figures per macro type.
