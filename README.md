@@ -128,9 +128,16 @@ surviving mutants are described in `tb/README.md`.
   100 are proved to change no output that the interface defines
   (`tb/README.md`).
 - Release 1.0 waits for the design to be signed off. The partition's
-  release run passes (run 09). `make handoff` and `make reports` were tried
-  on run 07's databases and not run on run 11's, and `doc/integration.rst`
-  still gives run 07's generated tables.
+  release run passes (run 09). The hand-off targets (`handoff-sdc`,
+  `handoff-views`, `handoff-tables`) and `make reports` ran on run 11's
+  layouts, with the top's views written for them, and
+  `doc/integration.rst` gives their tables; copies of the SLVT, idle-power
+  and SRAM-power reports are in `runs/reports`.
+- In shift mode OpenSTA disables the clock arcs of the kit's ICG cells under
+  the SDC's case analysis of `test_mode`, so 3,060 of the partition's flops
+  and 5,869 of the top's own get no clock and their shift paths are not
+  timed, in the project's SDC and the hand-off SDC alike (`make
+  handoff-sdc`, run 11). In func every flop has a clock.
 - The top's own logic is 2.4 times its estimate of 13,000 instances, mostly
   the merge buffers (runs 01 and 07; see the specification's planned and
   measured size).
