@@ -56,6 +56,26 @@ EQUIV_PROOFS = {
         raw_pins=["u_context_granted.waddr_in", "u_context_granted.wmask_in", "u_context_granted.wdata_in"]),
 }
 
+# Proofs on a miter that holds the real module and a patched copy of it side
+# by side, in two clock domains. The copy's modules are renamed with the
+# prefix mutant_. The props file is the top, and a define picks its part.
+MITER_PROOFS = {
+    "ring_clear_settle": dict(
+        patch="m007_ring_clear_request_sync.patch", props="ring_clear_sync.sv",
+        files=["rtl/fgdmx_sync_bit.sv", "rtl/fgdmx_reset_sync.sv", "rtl/fgdmx_ring_node.sv"],
+        top="ring_clear_sync_miter", defines=[], mode="prove", depth=100),
+    "ring_clear_pins": dict(
+        patch="m007_ring_clear_request_sync.patch", props="ring_clear_sync.sv",
+        files=["rtl/fgdmx_sync_bit.sv", "rtl/fgdmx_reset_sync.sv", "rtl/fgdmx_ring_node.sv"],
+        top="ring_clear_sync_miter", defines=["PINS"], mode="prove", depth=8),
+}
+
+# Covers that must be reached, so that the assumptions of a miter leave the
+# mutant room to take effect
+COVERS = {
+    "ring_clear_reached": dict(MITER_PROOFS["ring_clear_settle"], defines=["COVER"], mode="cover", depth=40),
+}
+
 # Bad cases: a proof run on a copy that really is broken must fail
 BAD_CASES = {
     "bad_drop_ones_reset_high": "drop_carry_byte1",
@@ -63,6 +83,8 @@ BAD_CASES = {
     "bad_calendar_halves_swapped": "calendar_rdata",
     "bad_grant_valid_without_active": "grant_client",
     "bad_grant_hit_without_valid": "grant_pins",
+    "bad_ring_hold_without_clear_request": "ring_clear_settle",
+    "bad_abort_keeps_waiting": "ring_clear_pins",
 }
 
 
@@ -119,6 +141,10 @@ def run(name, proof, patch, work, timeout):
         sby = prepare(name, proof, patch, work)
     except (RuntimeError, OSError) as error:
         return "ERROR", str(error)
+    return solve(sby, work, timeout)
+
+
+def solve(sby, work, timeout):
     try:
         result = subprocess.run(["sby", "-f", str(sby)], cwd=work, capture_output=True,
                                 text=True, timeout=timeout)
@@ -131,8 +157,86 @@ def run(name, proof, patch, work, timeout):
     if not status:
         return "ERROR", "sby printed no verdict"
     detail = [line for line in result.stdout.splitlines()
-              if "failed assertion" in line or "ERROR" in line or "successful proof" in line]
+              if "failed assertion" in line or "ERROR" in line or "successful proof" in line
+              or "unreached cover" in line or "reached cover" in line]
     return status[-1], detail[-1].split("] ", 1)[-1] if detail else ""
+
+
+def prepare_miter(name, proof, patch, work):
+    if work.exists():
+        shutil.rmtree(work)
+    source = work / "src"
+    (source / "real").mkdir(parents=True)
+    for path in proof["files"]:
+        shutil.copy(ROOT / path, source / "real" / pathlib.Path(path).name)
+
+    copy = source / "copy"
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    result = subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(CASES / patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
+    texts = [(copy / path).read_text() for path in proof["files"]]
+    names = sorted({module for text in texts for module in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
+    pattern = re.compile(r"\b(" + "|".join(names) + r")\b")
+    mutant = []
+    for path, text in zip(proof["files"], texts):
+        target = source / f"mutant_{pathlib.Path(path).name}"
+        target.write_text(pattern.sub(lambda match: f"mutant_{match.group(1)}", text))
+        mutant.append(target)
+    shutil.copy(PROPS / proof["props"], source / proof["props"])
+
+    files = [source / "real" / pathlib.Path(path).name for path in proof["files"]] + mutant
+    files.append(source / proof["props"])
+    defines = "".join(f" -D {define}" for define in proof["defines"])
+    steps = "w:step_* %ci1 t:$dff %i"
+    script = [
+        "[script]",
+        f"read_slang{defines} " + " ".join(path.name for path in files) + f" --top {proof['top']}",
+        f"hierarchy -top {proof['top']}",
+        "proc",
+        # the step registers become flops of the solver's clock, or the
+        # clocks of the miter would not advance in every step
+        f"select -assert-count 3 {steps}",
+        f"formalff -clk2ff {steps}",
+        f"prep -top {proof['top']}", "",
+        "[files]", *[str(path) for path in files], "",
+    ]
+
+    # A proof is a bounded check from power-up by ABC, which is much faster
+    # here than smtbmc's base case, and smtbmc's induction step, to the same
+    # depth. A cover is smtbmc's alone.
+    tasks = {"cover": ("cover", "smtbmc yices")} if proof["mode"] == "cover" else \
+        {"bmc": ("bmc", "abc bmc3"), "induction": ("prove", "smtbmc --induction yices")}
+    runs = {}
+    for task, (mode, engine) in tasks.items():
+        sby = ["[options]", f"mode {mode}", f"depth {proof['depth']}", "multiclock on", "",
+               "[engines]", engine, "", *script]
+        runs[task] = work / f"{name}_{task}.sby"
+        runs[task].write_text("\n".join(sby))
+    return runs
+
+
+def run_miter(name, proof, patch, work, timeout):
+    try:
+        runs = prepare_miter(name, proof, patch, work)
+    except (RuntimeError, OSError) as error:
+        return "ERROR", str(error)
+    if "cover" in runs:
+        return solve(runs["cover"], work, timeout)
+    status, detail = solve(runs["bmc"], work, timeout)
+    if status != "PASS":
+        return status, detail
+    try:
+        result = subprocess.run(["sby", "-f", str(runs["induction"])], cwd=work, capture_output=True,
+                                text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return "ERROR", f"no induction answer in {timeout} s"
+    (work / "induction.log").write_text(result.stdout + result.stderr)
+    if "returned pass for induction" in result.stdout:
+        return "PASS", f"no failure to depth {proof['depth']}, induction passed"
+    failed = [line for line in result.stdout.splitlines() if "failed assertion" in line]
+    return "UNKNOWN", "induction failed: " + (failed[-1].split("] ", 1)[-1] if failed else "no verdict")
 
 
 def run_equiv(name, proof, patch, work, timeout):
@@ -226,10 +330,28 @@ def main():
         if status != "PASS":
             failures += 1
 
+    for name, proof in MITER_PROOFS.items():
+        if args.only and name not in args.only:
+            continue
+        status, detail = run_miter(name, proof, proof["patch"], out / name, args.timeout)
+        print(f"PROOF {name}: {status} {detail}".rstrip())
+        if status != "PASS":
+            failures += 1
+
+    for name, cover in COVERS.items():
+        if args.only and name not in args.only:
+            continue
+        status, detail = run_miter(name, cover, cover["patch"], out / name, args.timeout)
+        print(f"COVER {name}: {status} {detail}".rstrip())
+        if status != "PASS":
+            failures += 1
+
     for case, proof_name in BAD_CASES.items():
         if args.only and case not in args.only:
             continue
-        if proof_name in EQUIV_PROOFS:
+        if proof_name in MITER_PROOFS:
+            status, detail = run_miter(case, MITER_PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
+        elif proof_name in EQUIV_PROOFS:
             status, detail = run_equiv(case, EQUIV_PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
         else:
             status, detail = run(case, PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
