@@ -37,7 +37,7 @@ ci-faults:
 ci-mutant-proofs:
 	python3 tests/mutants/prove.py --out $(CI_OUT)/mutant_proofs
 
-# Side-by-side runs of the top and the mutants without a full proof, with their
+# Side-by-side runs of the top and copies with mutants 7, 94 and 107, with their
 # bad cases (about 8 minutes at two jobs, so not part of ci)
 mutant-diff:
 	python3 tests/mutants/diff.py --out $(BUILD)/mutant_diff

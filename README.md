@@ -122,11 +122,14 @@ surviving mutants are described in `tb/README.md`.
   nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session's crash
   of runs 09 and 10 is fixed in 331ae00 (it kept path ends across a timing
   update); in run 11 it had nothing to swap.
-- Mutants 7 and 107 of the top's draw rest on an argument and on bounded
+- Mutant 107 of the top's draw rests on an argument and on bounded
   side-by-side runs against the real design that showed no difference at
-  any pin (`make mutant-diff`); they are not proved. Mutants 11, 28, 94 and
-  100 are proved to change no output that the interface defines
-  (`tb/README.md`).
+  any pin (`make mutant-diff`); it is not proved. A proof would need the
+  invariant that the pacer's enabled count equals the number of enabled
+  contexts over all 2,048 words. Mutants 7, 11, 28, 94 and 100 are proved
+  to change no output that the interface defines (`tb/README.md`). The
+  proof of mutant 7 assumes the specification's two clock periods and
+  models no metastability.
 - Release 1.0 waits for the design to be signed off. The partition's
   release run passes (run 09). The hand-off targets (`handoff-sdc`,
   `handoff-views`, `handoff-tables`) and `make reports` ran on run 11's

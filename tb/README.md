@@ -11,14 +11,15 @@ The mutation draw of the top in run 07 left six survivors. The numbers below
 are that draw's. The later change to the ring node's request toggle adds one
 mutant to the draw ahead of the drop counter's, so mutant 28 is drawn as 29
 since then, and the six are the same. None of them is
-caught by a bench run, and the bench was not changed for them. Four are shown
+caught by a bench run, and the bench was not changed for them. Five are shown
 by proof to change no output, or only data that the interface leaves
-undefined. The other two were run side by side with the real design over
-bounded stimulus and gave no difference at any pin, which is not a proof.
+undefined. The other one, mutant 107, was run side by side with the real
+design over bounded stimulus and gave no difference at any pin, which is not
+a proof.
 
 | Mutant | Change | Verdict | Check |
 |---|---|---|---|
-| 7 | `u_port0.u_ring_node.u_ring_clear_request_sync.stage1` not cleared by the core reset | timing of the reset exchange only, over before the sweep ends | side-by-side runs, not proved |
+| 7 | `u_port0.u_ring_node.u_ring_clear_request_sync.stage1` not cleared by the core reset | equivalent at the node's pins with the specification's two clocks | proofs `ring_clear_settle`, `ring_clear_pins`, and side-by-side runs |
 | 11 | `~buffer_empty` dropped from the enable of `u_merge3`'s clock gate | equivalent | proof `merge_gate` |
 | 28 | ones flag of a byte of `DROP1` not set when the byte wraps to `0xff` | equivalent | proofs `drop_carry_byte1`, `drop_carry_byte2` |
 | 94 | `u_pacer.grant_client` loaded while no grant is valid | equivalent | proofs `grant_client`, `grant_pins`, and side-by-side runs |
@@ -30,17 +31,23 @@ The proofs are run with
     python3 tests/mutants/prove.py --out build/mutant_proofs
 
 which runs SymbiYosys with yices on a copy of the RTL under `--out`, or the
-equivalence passes of Yosys for `grant_pins`. All proofs and bad cases take
-about 25 seconds. The script fails when a proof fails, errs, times out or
-gives no verdict, and when a bad case is not refuted (a counterexample, or a
-point left unproven for `grant_pins`). Each of the bad cases
-`bad_drop_ones_reset_high`, `bad_merge_output_drops_buffer`,
-`bad_calendar_halves_swapped`, `bad_grant_valid_without_active` and
-`bad_grant_hit_without_valid` in `tests/cases/mutants/` breaks the property of
-one proof. The mutants of 11 and 28 are applied from
-`m011_merge_gate.patch` and the two `m028_*.patch` files there. Mutant 100 is
-written into the calendar proof as a second register, and mutant 94 into
-`grant_client` as a second register and into `grant_pins` as a masked input.
+equivalence passes of Yosys for `grant_pins`. The two proofs of mutant 7 run
+on a two-copy model in two clock domains, each as a bounded check from
+power-up by ABC's `bmc3` and an induction step of smtbmc to the same depth.
+The script fails when a proof fails, errs, times out or gives no verdict, when
+the cover `ring_clear_reached` is not reached, and when a bad case is not
+refuted (a counterexample, or a point left unproven for `grant_pins`). Each of
+the bad cases `bad_drop_ones_reset_high`, `bad_merge_output_drops_buffer`,
+`bad_calendar_halves_swapped`, `bad_grant_valid_without_active`,
+`bad_grant_hit_without_valid`, `bad_ring_hold_without_clear_request` and
+`bad_abort_keeps_waiting` in `tests/cases/mutants/` breaks the property of one
+proof. The mutants of 7, 11 and 28 are applied from
+`m007_ring_clear_request_sync.patch`, `m011_merge_gate.patch` and the two
+`m028_*.patch` files there. Mutant 100 is written into the calendar proof as a
+second register, and mutant 94 into `grant_client` as a second register and
+into `grant_pins` as a masked input. One run of the command on commit f59891c
+took 67 seconds for everything, of which the proofs, cover and bad cases of
+mutant 7 took 31 seconds in a run of their own.
 
 ### Side-by-side runs
 
@@ -138,21 +145,51 @@ With the mutant, the first flop of the core side's synchronizer of
 `ring_clear_request` keeps sampling while the core reset is asserted. When the
 ring side's clear request is high as the core reset ends, the core side sees
 it one core cycle earlier, and the rest of the exchange can end up to one
-ring cycle sooner. The requests and responses of the node cannot see this.
-Until the sweep of 2,048 core cycles has ended, `core_ok` stays low, so the
-ring side answers busy whether its hold is up or not, and the core side takes
-no request. The exchange itself is over within a few ring cycles. Once it is
-over, every register of the handshake is back to the same value in both
-designs, because `core_clear_request` and `ring_clear_done` do not depend on
-the mutated flop. A ring reset, even of one ring cycle, also brings them
-together. It sets the ring side's levels alike in both, and the core side's
-follow within three core cycles, before the ring side samples them again.
+ring cycle sooner. Short core resets in a row can let the mutant's exchange
+run further ahead, because its `core_clear_done` then rises after two clean
+core edges where the real one needs three. The requests and responses of the
+node cannot see this. Until the sweep of 2,048 core cycles has ended,
+`core_ok` stays low, so the ring side answers busy whether its hold is up or
+not, and the core side takes no request. The exchange itself is over within a
+few ring cycles of the last core reset. Once it is over, every register of
+the handshake is back to the same value in both designs, because
+`core_clear_request` and `ring_clear_done` do not depend on the mutated flop.
+A ring reset, even of one ring cycle, also brings them together. It sets the
+ring side's levels alike in both, and the core side's follow within three
+core cycles, before the ring side samples them again.
 
-We did not prove this. At the node alone the mutant is visible, because
-`core_ready` can rise early there. The check is the directed reset case of
-`diff_tb.sv`, three runs of 60 episodes each, with `ring_clk` started 0,
-3.7 and 7.1 ns after `core_clk` (873.5 MHz and 100 MHz). Each episode is one
-of four kinds, with every delay drawn at random to the picosecond:
+`tests/mutants/props/ring_clear_sync.sv` proves this on a partition's
+`fgdmx_ring_node` beside a copy patched with
+`m007_ring_clear_request_sync.patch`, both driven from the same free inputs.
+Time advances in half core cycles. A ring edge falls between two core edges
+and comes 8 or 9 core edges after the one before, which covers any phase of
+the specification's 10 ns ring clock against its 1.1448 ns core clock. Resets
+and ring bytes may change at any step. `core_ready` is a free input assumed
+low for the first 128 core edges after the node's core reset ends, where
+`fgdmx_port` holds it low for 2,049 from a synchronizer of the same pin. Both
+copies power up alike.
+
+| Proof | Depth | What it shows |
+|---|---|---|
+| `ring_clear_settle` | 100 half cycles | the six registers of the exchange that the mutant reaches differ between the copies only within 96 core edges of the end of a core reset, and the other ten registers of the exchange and the reset synchronizers never; when `ring_hold` or `core_hold` differ, both held at the last edge of that domain or already differed, and `core_ok` and its ring-side synchronizer are low in both |
+| `ring_clear_pins` | 8 half cycles | with the facts of `ring_clear_settle` assumed, the other 31 registers of the node are equal in both copies, and so are its seven outputs |
+
+The cover `ring_clear_reached` shows that the exchange registers do part in
+this model. The bad case `bad_ring_hold_without_clear_request` (mutant 7, and
+the ring side's hold leaves out the core's synchronized clear request) fails
+`ring_clear_settle`, and `bad_abort_keeps_waiting` (mutant 7, and a waiting
+request is not dropped under the hold) fails `ring_clear_pins`.
+
+The proof models no metastability, so a synchronizer flop always takes the
+value its input had before the edge. The bound on `core_ready` is read from
+`fgdmx_port`, not proved. Equal outputs of partition 0's node stand for the
+top because nothing else in it differs.
+
+The directed reset case of `diff_tb.sv` was written before the proof and
+still runs in `make mutant-diff`. It makes three runs of 60 episodes each,
+with `ring_clk` started 0, 3.7 and 7.1 ns after `core_clk` (873.5 MHz and
+100 MHz). Each episode is one of four kinds, with every delay drawn at random
+to the picosecond:
 
 1. Ring reset asserted, core reset asserted 0 to 30 ns later, and both
    released in either order. The first is released 25 to 60 ns after the
@@ -182,11 +219,9 @@ registers of partition 0's node in both copies.
 | episodes with node states apart after the sweep | 0 |
 | requests, busy answers and requests lost to a ring reset | 1,964, 497 and 1,227 |
 
-The states never stayed apart for longer than 55 ns, against a sweep of
-2,344 ns. What stays unchecked is every other timing of the two resets, and
-the argument above is not proved. The interface lets a request be answered
-busy during the exchange, so even a difference there would only move a cycle
-count that the specification leaves free.
+The states never stayed apart for longer than 55 ns in these runs, inside
+the proof's bound of 96 core edges (110 ns) and far from the end of the sweep
+at 2,344 ns.
 
 ### Mutant 94, grant client while no grant is valid
 
@@ -234,25 +269,51 @@ reads it again. If the root clock gate closes in between, the pipeline waits
 with it, and the next edges still restore the word first.
 
 The extra writes have one more effect, on the read data of the memory, which
-is the old word on a write. In the second cycle after the restoring write,
-the capture registers hold the stale word, and `in_flight` can then differ
-from the real design's. That is the cycle after the fifth pacer edge. After a
-sweep, the gate opens only for a request. A request stays valid until its
-response, or at least seven core cycles when a ring reset drops it, because
-the clear request leaves the ring side at least one ring cycle after the
-request's toggle. `served` covers the cycle after a response to context 0.
-Elsewhere the capture registers can only differ between two contexts whose
-enables differ, and `enabled_count` keeps the gate open while any context is
-enabled. So, as far as we can tell, `gate_enable` never differs. In the side-by-side runs
-`in_flight` differed in 1,519 samples while `gate_enable` never did.
+is the old word on a write. After every write cycle the copy's read data is
+the word of the context two visits back, where the real memory keeps the word
+it read, or takes the same old word when it writes too. The capture registers
+load that data in the next cycle, which the add stage never samples, but
+`in_flight` reads `capture_valid & capture_enable` in every cycle, so it can
+differ from the real design's in the cycle after. That matters only when
+nothing else holds the gate open: no request, `enabled_count` at zero and
+nothing else in flight. There are three ways to get there.
 
-This is not proved. A bounded two-copy check of `fgdmx_pacer` with `reset`
-and `sweep` as free inputs found `enabled_count` different after seven
-cycles. That trace needs a reset that is not followed by the full sweep,
-which the ring head always starts after a core reset. A proof at the pacer
-would also need `req_valid` held as the ring head holds it, and one at the top
-would need more than 2,048 cycles of depth. Neither was tried. The check is
-the side-by-side run. Besides the bench runs, the directed pacer case of
+1. The first run after a sweep. The stale word written into context 0 comes
+   back as read data in the cycle after the fifth pacer edge. After a sweep
+   the gate opens only for a request, and `served` covers the cycle after a
+   response to context 0, so the request would have to end within five core
+   cycles without a response.
+2. A `PACER_FILL` dropped right after its first context, when that context
+   was the only enabled one and the fill disables it. `enabled_count` is then
+   zero while the memory still holds the enable for one more cycle. The fill
+   would have to last at most two core cycles, or the context before would
+   have been written too and the read data would agree.
+3. Any other cycle. The two read words are then those of two neighbouring
+   contexts, and with `enabled_count` at zero neither is enabled.
+
+A request stays valid until its response, or at least seven core cycles when
+a ring reset drops it, because the clear request leaves the ring side at least
+one ring cycle after the request's toggle. That rules out the first two. The
+third rests on `enabled_count` being exactly the number of enabled contexts.
+So, as far as we can tell, `gate_enable` never differs. In the side-by-side
+runs `in_flight` differed in 1,519 samples while `gate_enable` never did.
+
+This is not proved, and no proof of it is committed. A proof at the pacer
+needs the two facts from outside its pipeline that the cases above rest on.
+The first, that `enabled_count` equals the number of enabled contexts, is an
+invariant over all 2,048 words of the memory, which k-induction can state
+only as a sum of 2,048 enable bits. A trial of that sum on its own, on a plain
+model of 2,048 bits written one at a time with a tree of partial counts as
+the invariant, did not finish in the time we allowed, so the pacer proof was
+not built. The second, the shortest dropped request, depends on both clocks
+and could use the clock model of the proofs of mutant 7. A first try at it
+needed more invariants of the node than were written, and it is not
+committed either. An earlier bounded two-copy check of `fgdmx_pacer` with
+`reset` and `sweep` as free inputs found `enabled_count` different after
+seven cycles. That trace needs a reset that is not followed by the full
+sweep, which the ring head always starts after a core reset. A proof at the
+top would need more than 2,048 cycles of depth and was not tried. The check
+is the side-by-side run. Besides the bench runs, the directed pacer case of
 `diff_tb.sv` makes two runs of 12 rounds and 24 short rounds.
 
 A round fills every context (enabled in two rounds of three, so the memory
