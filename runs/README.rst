@@ -27,6 +27,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 10   5e5f299  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 11   331ae00  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 11   331ae00  fgdmx_top   signoff       +8.5       0        +7.2     0         0      4,729
+12   4e2f1c8  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
+12   4e2f1c8  fgdmx_top   signoff       +21.5      0        +7.5     0         0      4,728
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -41,7 +43,9 @@ the partition from an empty build with run 09's figures; its top, rebuilt
 on d146469, was routed and finished but not judged. Run 11 is one make
 signoff from an empty build, its top on 331ae00. Its top was judged by hand
 on 1cf6fc9 and is signed off by signoff run (the misses of the project's own
-checks are in its record). From run 04 on, WNS and hold are
+checks are in its record). Run 12 rebuilt the top from its clock tree in a
+copy of run 11's build on 4e2f1c8, with run 11's partition, and both levels
+pass signoff run and its release bars. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

@@ -10,22 +10,25 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 11](runs/img/11_fgdmx_top_final.png)
+![Routed top level, run 12](runs/img/12_fgdmx_top_final.png)
 
-The design is **not signed off**. Run 11 (`runs/11_clean_run.rst`) built
-both levels from an empty build with `make signoff`, the top on commit
-331ae00. The partition passes every check of `signoff run` (SIGNOFF PASS, 28
-passed) with exactly the figures of runs 09 and 10. The top's layout now has
-no pin over its slew limit (worst 291.7 ps against 320 ps at SS) and a worst
-register clock slew of 47.4 ps at TT (limit 60), both in its ECO stage's
-extraction. On run 11's layouts the top passes every check of `signoff run`
-(SIGNOFF PASS, 30 passed), judged on commit 1cf6fc9. Of the project's own
-checks, the floorplan check, the SLVT count, the scan shift of both levels,
-the four-state runs on RTL and on both final netlists, flat timing in every
-mode and corner, and the idle-power check pass on run 11's layouts. Two do
-not: the cross-level skew check finds 27 of 980 paths beyond +-35 ps at SS
-(run 08: 386), and the flat-timing check's bad case `slow_grant_wire` still
-does not fail. Release 1.0 waits for those.
+The design is **not signed off**. Both levels pass every check of `signoff
+run` on the layouts of run 12 (`runs/12_clock_pairs.rst`, commit 4e2f1c8),
+and so does the project's check of clock skew between the levels, which run
+11 missed: run 12 rebuilt the top from its clock tree with a balance step
+that leaves the top's free tree early rather than late and an ECO clock trim
+that aims at the register pairs between the levels. One own check still
+misses. Flat timing of both netlists finds shift-mode hold at FF 0.7 ps short
+on one line input of `u_port3`, and its bad case `slow_grant_wire` does not
+fail (`signoff/pending`). Run 12 is a restart: the partition and the top up to
+its scan stage are run 11's, made from an empty build on inputs that 4e2f1c8
+leaves unchanged. Of the project's other own checks, the
+floorplan check, the SLVT count, the scan shift of both levels, the
+four-state runs on RTL and on both final netlists and the idle-power check
+pass on run 12's layouts. Release 1.0 is commit 4e2f1c8
+(`runs/release_1.0.rst`): both levels pass `signoff run --release`, and the
+release states the flat-timing miss. The hand-off views come from run 12's
+routed databases (`make handoff`, `doc/integration.rst`).
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -47,28 +50,28 @@ Figures come from the runs named in the last column (records in `runs/`), each
 on the RTL and flow of the commits that its record names: run 06 is 2579fb7,
 run 07 is cd47cf1
 (RTL 3d27555; its partition is run 06's), run 09 is 7fa1a2c (present RTL,
-layouts of the second `make signoff` of that run) and run 11 is 331ae00
-(present RTL; its top was judged on 1cf6fc9, which changes only
-`signoff/pending`). The partitions of runs 09, 10 and 11 are the same
-layout with the same figures.
+layouts of the second `make signoff` of that run), run 11 is 331ae00
+(present RTL) and run 12 is 4e2f1c8, whose top was rebuilt from its clock
+tree on run 11's partition and placement. The partitions of runs 09 to 12
+are the same layout with the same figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +8.5 ps, hold +7.2 ps (FF); both levels pass `signoff run` | 11 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +213.3 / +23.5 ps (setup / hold at SS); crossings pass at both levels | 11 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +21.5 ps, hold +7.5 ps (FF); both levels pass `signoff run` | 12 |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +150.7 / +23.8 ps (setup / hold at SS); crossings pass at both levels | 12 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
 | Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
 | Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 11 |
-| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 51.1 ps in sign-off (47.4 ps in its ECO stage's extraction; run 09: 0.379 ns at one pin and 59.8 ps) | 11 |
-| Port skew 57.2 ps | partition 24.6 ps, top 40.8 ps (SS) | 11 |
-| SLVT instances: zero | 0 in both final netlists (16,122 and 31,544 instances) | 11 |
-| Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.91 of 50.21 mW; SRAM power left out) | 11 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 11 |
-| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 11 |
-| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 11 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 12 |
+| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 43.9 ps (run 11: 51.1 ps; run 09: 0.379 ns at one pin and 59.8 ps) | 12 |
+| Port skew 57.2 ps | partition 24.6 ps, top 27.2 ps (SS); between registers of the two levels, flat, -27.6 to +19.2 ps at SS and -29.2 to +33.5 ps at FF against the project's +-35 ps (run 11: 27 pairs over) | 12 |
+| SLVT instances: zero | 0 in both final netlists (16,122 and 31,555 instances) | 12 |
+| Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.90 of 50.20 mW; SRAM power left out) | 12 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 12 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 12 |
+| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 12 |
 
 ## Using it
 
@@ -95,23 +98,21 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- The cross-level skew check (`make check-skew`) finds 27 of 980 paths
-  between registers of different levels beyond +-35 ps at SS on run 11's
-  layouts (-41.0 to +47.2 ps; run 08: 386), and none at FF. 21 are grants from `u_pacer`
-  into `u_port0`, after the clock trim moved `u_pacer` 11 ps later; four
-  end at the top's `locked[k]` in `u_head`, whose registers are 32.8 ps
-  late. The trim works at SS only and cannot make a late group earlier
-  (`signoff/pending`, `runs/11_clean_run.rst`).
-- The flat-timing check passes in every mode and corner on run 11's
-  layouts, but `make check-flat` still fails because its bad case
-  `slow_grant_wire` does not fail. Its net on port 2's grant pin is a
-  1.0 fF stub on run 11's layout, and with fifty times that the grant still
-  reaches the partition inside its 700 ps budget and the path keeps
-  +13.9 ps. It stays a listed miss.
-- Run 11's first sign-off of the top failed only on the row in
-  `signoff/pending` that had held run 09's slew pin, since nothing failed
-  under it any more; the row was removed (1cf6fc9) and the top judged
-  again by hand on the same layouts.
+- Flat timing of both netlists (`make check-flat`) misses shift-mode hold at
+  FF by 0.7 ps on run 12's layouts, from `line3_data[0]` into
+  `u_port3/line_slot_q[0]` (run 11: +9.1 ps on the same path); every other
+  mode and corner passes. In shift mode OpenSTA gives no clock to the
+  registers behind the kit's ICG cells under the SDC's case analysis, so the
+  check leaves 18,032 scan inputs of the flat design untimed and takes the
+  mean arrival that the port budgets count from over the ungated registers
+  alone; signoff clocks every register in shift mode (its `constrained`
+  check) and passes shift hold at both levels. Its bad case
+  `slow_grant_wire` does not fail either, a listed miss since run 08
+  (`signoff/pending`).
+- Run 12 rebuilt the top from its clock tree in a copy of run 11's build,
+  so no single `make signoff` from an empty build has yet made these
+  layouts. The partition's stages and the top's up to scan have the same
+  inputs under 4e2f1c8 as in run 11.
 - The top's ECO stage swaps cell flavours and trims the clock by flavour,
   but it has no incremental route that converges in minutes. Measured on
   run 10's partition, every early pass of the detailed router builds and
@@ -121,7 +122,7 @@ surviving mutants are described in `tb/README.md`.
   (DRT-0218), and no option of the router limits a pass to the changed
   nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session's crash
   of runs 09 and 10 is fixed in 331ae00 (it kept path ends across a timing
-  update); in run 11 it had nothing to swap.
+  update); in runs 11 and 12 it had nothing to swap.
 - Mutant 107 of the top's draw rests on an argument and on bounded
   side-by-side runs against the real design that showed no difference at
   any pin (`make mutant-diff`); it is not proved. A proof would need the
@@ -130,17 +131,14 @@ surviving mutants are described in `tb/README.md`.
   to change no output that the interface defines (`tb/README.md`). The
   proof of mutant 7 assumes the specification's two clock periods and
   models no metastability.
-- Release 1.0 waits for the design to be signed off. The partition's
-  release run passes (run 09). The hand-off targets (`handoff-sdc`,
-  `handoff-views`, `handoff-tables`) and `make reports` ran on run 11's
-  layouts, with the top's views written for them, and
-  `doc/integration.rst` gives their tables; copies of the SLVT, idle-power
-  and SRAM-power reports are in `runs/reports`.
-- In shift mode OpenSTA disables the clock arcs of the kit's ICG cells under
-  the SDC's case analysis of `test_mode`, so 3,060 of the partition's flops
-  and 5,869 of the top's own get no clock and their shift paths are not
-  timed, in the project's SDC and the hand-off SDC alike (`make
-  handoff-sdc`, run 11). In func every flop has a clock.
+- Release 1.0 (commit 4e2f1c8) is declared with the flat-timing miss above
+  and its hand-off comes from run 12's routed databases (`make handoff`,
+  `make handoff-tables`, `make reports`; `runs/release_1.0.rst`). Copies of
+  the SLVT, idle-power and SRAM-power reports and of the hand-off manifest
+  are in `runs/reports`.
+- The hand-off SDC of shift mode, read in OpenSTA, leaves the 3,060 gated
+  flops of the partition and 5,869 of the top without a clock, for the same
+  reason (`make handoff-sdc`, run 12); in func every flop has a clock.
 - The top's own logic is 2.4 times its estimate of 13,000 instances, mostly
   the merge buffers (runs 01 and 07; see the specification's planned and
   measured size).
