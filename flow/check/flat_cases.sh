@@ -7,6 +7,7 @@
 # inputs pass:
 #   flat_timing  "# expect: MODE CORNER setup|hold REGION", from MODE.CORNER.rpt
 #   port_skew    "# expect: CORNER GROUP", a line of CORNER.rpt
+# A case.sdc replaces the mode's constraints instead (see below).
 # FLAT_CLOCKS and the other settings of the check pass through.
 set -uo pipefail
 if [ $# -ne 6 ]; then
@@ -28,6 +29,7 @@ case $check in
 esac
 shopt -s nullglob
 cases=(tests/cases/$check/*.case)
+sdc_cases=(tests/cases/$check/*.sdc)
 if [ ${#cases[@]} -eq 0 ]; then
   echo "flat_cases: no cases under tests/cases/$check" >&2
   exit 1
@@ -110,8 +112,40 @@ for case in "${cases[@]}"; do
   fi
 done
 
+# Constraint cases: an SDC that leaves registers without a clock edge, run in
+# one mode and corner, "# expect: MODE CORNER unclocked". The check must stop
+# with its error on the clock pins, where the clean inputs finished.
+for case in "${sdc_cases[@]}"; do
+  name=$(basename "$case" .sdc)
+  read -r mode corner kind <<<"$(sed -n '1s/^# expect: *//p' "$case")"
+  if [ -z "$corner" ] || [ "$kind" != unclocked ]; then
+    echo "case $name: names no mode, corner and 'unclocked'"
+    missed=$((missed + 1))
+    continue
+  fi
+  if ! grep -q '^RESULT ' "$out/clean/$mode.$corner.log" 2>/dev/null; then
+    echo "case $name: shows nothing, because the clean inputs did not finish $mode $corner"
+    missed=$((missed + 1))
+    continue
+  fi
+  mkdir -p "$out/$name"
+  status=0
+  FLAT_TOP_NETLIST=$top_netlist FLAT_PORT_NETLIST=$port_netlist FLAT_TOP_SPEF=$top_spef FLAT_PORT_SPEF=$port_spef \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$case FLAT_REPORT=$out/$name/$mode.$corner.rpt \
+    timeout 3600 sta -no_init -no_splash -exit "$here/$check.tcl" >"$out/$name/check.log" 2>&1 || status=$?
+  error=$(grep -m1 '^FLAT ERROR: .* register clock pins have no rising or no falling clock arrival' "$out/$name/check.log")
+  if [ $status -ne 0 ] && [ -n "$error" ]; then
+    echo "case $name: fails on $mode $corner as it should"
+    echo "    ${error:0:160}"
+  else
+    echo "case $name: did not stop on unclocked registers (exit $status), see $out/$name/check.log"
+    missed=$((missed + 1))
+  fi
+done
+
+total=$((${#cases[@]} + ${#sdc_cases[@]}))
 if [ $missed -ne 0 ]; then
-  echo "flat_cases: $missed of ${#cases[@]} $check cases missed"
+  echo "flat_cases: $missed of $total $check cases missed"
   exit 1
 fi
-echo "flat_cases: all ${#cases[@]} $check cases failed as they should"
+echo "flat_cases: all $total $check cases failed as they should"

@@ -93,6 +93,24 @@ if {$parasitics eq "SPEF"} {
   }
 }
 
+# Clock gates in shift mode
+# The shift SDC holds every clock gate's SE at 1, and OpenSTA then passes no
+# rising edge through an ICG cell, which leaves the registers behind it
+# untimed and out of the mean arrival. A gate with SE at 1 is open whatever
+# its enable, so in shift mode its SE is disconnected in this session and the
+# clock goes through the CLK to GCLK arc, as in the chip.
+set opened {}
+if {$mode eq "shift"} {
+  foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $inst]/SE]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    disconnect_pin $net $pin
+    lappend opened [get_full_name $inst]
+  }
+  puts "clock gates opened for shift: [llength $opened]: $opened"
+}
+
 # Constraints of the mode
 # With the tree built, the SDC's budgets count from a register at the mean
 # arrival, which now takes in every copy's registers too.
@@ -103,6 +121,26 @@ read_sdc $sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+
+# Every register needs both clock edges at its clock pin. check_setup
+# -no_clock in flat_timing.tcl passes a register behind a clock gate held at
+# 1, whose paths OpenSTA then leaves untimed.
+set unclocked {}
+set registers [all_registers -clock_pins]
+foreach pin $registers {
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+if {[llength $unclocked]} {
+  puts "FLAT ERROR: [llength $unclocked] of [llength $registers] register clock pins have no rising or no falling clock arrival: [lrange [lsort $unclocked] 0 4]"
+  exit 1
+}
+puts "register clock pins with both clock edges: [llength $registers]"
 
 # The top's SDC derates only the pacer SRAM. The partitions' SRAMs have typical
 # views too, so they get the same 10% as in the partition's own SDC.

@@ -18,16 +18,15 @@ and so does the project's check of clock skew between the levels, which run
 11 missed: run 12 rebuilt the top from its clock tree with a balance step
 that leaves the top's free tree early rather than late and an ECO clock trim
 that aims at the register pairs between the levels. One own check still
-misses. Flat timing of both netlists finds shift-mode hold at FF 0.7 ps short
-on one line input of `u_port3`, and its bad case `slow_grant_wire` does not
-fail (`signoff/pending`). Run 12 is a restart: the partition and the top up to
+fails. Flat timing of both netlists passes every mode and corner, but its
+bad case `slow_grant_wire` does not fail (`signoff/pending`). Run 12 is a restart: the partition and the top up to
 its scan stage are run 11's, made from an empty build on inputs that 4e2f1c8
 leaves unchanged. Of the project's other own checks, the
 floorplan check, the SLVT count, the scan shift of both levels, the
 four-state runs on RTL and on both final netlists and the idle-power check
 pass on run 12's layouts. Release 1.0 is commit 4e2f1c8
 (`runs/release_1.0.rst`): both levels pass `signoff run --release`, and the
-release states the flat-timing miss. The hand-off views come from run 12's
+release states the flat-timing miss of that time (shift/FF -0.7 ps). The hand-off views come from run 12's
 routed databases (`make handoff`, `doc/integration.rst`).
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
@@ -98,17 +97,16 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- Flat timing of both netlists (`make check-flat`) misses shift-mode hold at
-  FF by 0.7 ps on run 12's layouts, from `line3_data[0]` into
-  `u_port3/line_slot_q[0]` (run 11: +9.1 ps on the same path); every other
-  mode and corner passes. In shift mode OpenSTA gives no clock to the
-  registers behind the kit's ICG cells under the SDC's case analysis, so the
-  check leaves 18,032 scan inputs of the flat design untimed and takes the
-  mean arrival that the port budgets count from over the ungated registers
-  alone; signoff clocks every register in shift mode (its `constrained`
-  check) and passes shift hold at both levels. Its bad case
-  `slow_grant_wire` does not fail either, a listed miss since run 08
-  (`signoff/pending`).
+- Flat timing of both netlists (`make check-flat`) passes every mode and
+  corner on run 12's layouts (shift/FF hold +4.8 ps), but its bad case
+  `slow_grant_wire` does not fail, a listed miss since run 08: the net it
+  scales at port 2's grant pin is a 1 fF stub, so fifty times it leaves
+  slack (`signoff/pending`). Shift mode read -0.7 ps at FF until the check
+  opened the clock gates. OpenSTA passes no rising edge through a kit ICG
+  cell whose SE is held at 1, so 18,143 register clock pins of the flat
+  design had no clock in shift mode. The check now disconnects the gates'
+  SE in that mode only, and stops when a register clock pin lacks either
+  clock edge (bad case `gates_held_open`).
 - Run 12 rebuilt the top from its clock tree in a copy of run 11's build,
   so no single `make signoff` from an empty build has yet made these
   layouts. The partition's stages and the top's up to scan have the same
@@ -131,8 +129,8 @@ surviving mutants are described in `tb/README.md`.
   to change no output that the interface defines (`tb/README.md`). The
   proof of mutant 7 assumes the specification's two clock periods and
   models no metastability.
-- Release 1.0 (commit 4e2f1c8) is declared with the flat-timing miss above
-  and its hand-off comes from run 12's routed databases (`make handoff`,
+- Release 1.0 (commit 4e2f1c8) is declared with the flat-timing miss of
+  that time (shift/FF -0.7 ps, before the check opened the clock gates), and its hand-off comes from run 12's routed databases (`make handoff`,
   `make handoff-tables`, `make reports`; `runs/release_1.0.rst`). Copies of
   the SLVT, idle-power and SRAM-power reports and of the hand-off manifest
   are in `runs/reports`.
