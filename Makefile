@@ -209,18 +209,24 @@ finish-top: eco-top finish-port
 	  $(OPENROAD_TOP) flow/scripts/8_finish.tcl
 
 # Sign-off of both levels and the project's own checks, from an empty build/
-# in about four hours. Independent work runs side by side: the top's synthesis
+# in about five hours. Independent work runs side by side: the top's synthesis
 # beside the partition's flow, the partition's sign-off and four-state netlist
-# run beside the top's flow (8 threads), and the top's four-state netlist run
-# (about 70 minutes on one thread) beside the top's sign-off. The top's check
-# of its levels reads the partition's run, so the top waits for it. Every part
-# runs whatever the others give, and the target fails if any failed. Logs of
-# the parts in the background go to build/logs/.
+# run beside the top's flow (8 threads), and the top's sign-off beside the
+# top's four-state netlist run (about 70 minutes on one thread) and the own
+# checks. The top's check of its levels reads the partition's run, so the top
+# waits for it. The checks that read the top's sign-off netlist and SPEF take
+# them from a run of its parasitics check alone (8 minutes), so that they need
+# not wait for the hour of the full run; the recipe then fails unless that
+# netlist and SPEF equal the full run's, line for line apart from the SPEF's
+# date. Every part runs whatever the others give, and the target fails if any
+# failed. Logs of the parts in the background go to build/logs/.
 # SIGNOFF_FLAGS passes options such as --record (figures into runs/signoff.csv).
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES := 4
 LOGS := $(BUILD)/logs
+TOP_VIEWS := $(SIGNOFF_OUT)/fgdmx_top_views
+SIGNED_VIEWS := layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef
 
 signoff:
 	@mkdir -p $(LOGS); status=0; \
@@ -235,11 +241,19 @@ signoff:
 	$(MAKE) --no-print-directory check-xprop-top-net >$(LOGS)/check-xprop-top-net.log 2>&1 & xprop_top=$$!; \
 	port_status=0; wait $$port || port_status=1; \
 	cat $(LOGS)/signoff-port.log; [ $$port_status = 0 ] || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/fgdmx_top.toml --out $(SIGNOFF_OUT)/fgdmx_top || status=1; \
-	for check in check-floorplan check-slvt check-flat check-skew check-scan check-xprop-rtl check-power; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fgdmx_top.toml --out $(SIGNOFF_OUT)/fgdmx_top \
+	  >$(LOGS)/signoff-top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory own-checks-layout >$(LOGS)/own-checks-layout.log 2>&1 & layout=$$!; \
+	signoff run -j 2 --only parasitics signoff/fgdmx_top.toml --out $(TOP_VIEWS) >$(LOGS)/signoff-top-views.log 2>&1 \
+	  || { cat $(LOGS)/signoff-top-views.log; status=1; }; \
+	$(MAKE) --no-print-directory own-checks-parasitics SIGNED_TOP=$(TOP_VIEWS) || status=1; \
+	top_status=0; wait $$top || top_status=1; \
+	cat $(LOGS)/signoff-top.log; [ $$top_status = 0 ] || status=1; \
+	for view in $(SIGNED_VIEWS); do \
+	  cmp -s <(grep -v '^\*DATE ' $(TOP_VIEWS)/$$view) <(grep -v '^\*DATE ' $(SIGNOFF_OUT)/fgdmx_top/$$view) || \
+	    { echo "own-checks: $$view of the parasitics run differs from sign-off's"; status=1; }; \
 	done; \
-	for job in "$$xprop_port check-xprop-port-net" "$$xprop_top check-xprop-top-net"; do \
+	for job in "$$layout own-checks-layout" "$$xprop_port check-xprop-port-net" "$$xprop_top check-xprop-top-net"; do \
 	  set -- $$job; job_status=0; wait $$1 || job_status=1; cat $(LOGS)/$$2.log; \
 	  [ $$job_status = 0 ] || { echo "own-checks: $$2 FAILED"; status=1; }; \
 	done; \

@@ -7,17 +7,38 @@ CHECKS_OUT := $(BUILD)/checks
 OWN_OPENROAD := openroad -exit -no_init -threads 2
 TOP_SETTINGS := $(wildcard flow/fgdmx_top/*.tcl flow/fgdmx_top/*.mk)
 PORT_SETTINGS_ALL := $(wildcard flow/fgdmx_port/*.tcl flow/fgdmx_port/*.mk)
-SIGNED := $(SIGNOFF_OUT)
-FLAT_INPUTS := $(SIGNED)/fgdmx_top/layout/final.v $(SIGNED)/fgdmx_port/layout/final.v \
-  $(SIGNED)/fgdmx_top/parasitics/CORNER.spef $(SIGNED)/fgdmx_port/parasitics/CORNER.spef
+SIGNED_PORT := $(SIGNOFF_OUT)/fgdmx_port
+SIGNED_TOP ?= $(SIGNOFF_OUT)/fgdmx_top
+FLAT_INPUTS := $(SIGNED_TOP)/layout/final.v $(SIGNED_PORT)/layout/final.v \
+  $(SIGNED_TOP)/parasitics/CORNER.spef $(SIGNED_PORT)/parasitics/CORNER.spef
 
-.PHONY: own-checks check-floorplan check-slvt check-flat check-skew check-scan check-xprop check-xprop-rtl \
+.PHONY: own-checks own-checks-layout own-checks-parasitics check-floorplan check-slvt check-flat check-skew check-scan check-xprop check-xprop-rtl \
   check-xprop-port-net check-xprop-top-net check-power
 
 own-checks: final
 	@status=0; \
 	for check in check-floorplan check-slvt check-flat check-skew check-scan check-xprop check-power; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# The same checks in two groups for make signoff: those of the layouts alone,
+# and those that read the sign-off netlists and SPEF.
+own-checks-layout:
+	@status=0; \
+	for check in check-floorplan check-slvt check-scan check-xprop-rtl; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+own-checks-parasitics:
+	@mkdir -p $(LOGS); status=0; pids=; \
+	for check in check-flat check-skew check-power; do \
+	  $(MAKE) --no-print-directory $$check >$(LOGS)/$$check.log 2>&1 & pids="$$pids $$!:$$check"; \
+	done; \
+	for job in $$pids; do \
+	  check=$${job#*:}; job_status=0; wait $${job%%:*} || job_status=1; cat $(LOGS)/$$check.log; \
+	  [ $$job_status = 0 ] || { echo "own-checks: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -36,10 +57,14 @@ check-slvt:
 	flow/check/slvt_cases.sh $(PORT)/8_final.v $(CHECKS_OUT)/slvt_cases || status=1; \
 	exit $$status
 
+# The check and its cases side by side, 2 threads each
 check-flat:
-	status=0; \
+	mkdir -p $(CHECKS_OUT); status=0; \
+	flow/check/flat_cases.sh flat_timing $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing_cases \
+	  >$(CHECKS_OUT)/flat_timing_cases.log 2>&1 & cases=$$!; \
 	flow/check/flat_timing.sh $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing || status=1; \
-	flow/check/flat_cases.sh flat_timing $(FLAT_INPUTS) $(CHECKS_OUT)/flat_timing_cases || status=1; \
+	wait $$cases || status=1; \
+	cat $(CHECKS_OUT)/flat_timing_cases.log; \
 	exit $$status
 
 check-skew:
@@ -82,8 +107,8 @@ check-xprop-top-net:
 check-power:
 	status=0; \
 	tests/power/idle_power.py --port-odb $(PORT)/8_final.odb --top-odb $(TOP)/8_final.odb \
-	  --port-spef $(SIGNED)/fgdmx_port/parasitics/TT.spef --top-spef $(SIGNED)/fgdmx_top/parasitics/TT.spef \
+	  --port-spef $(SIGNED_PORT)/parasitics/TT.spef --top-spef $(SIGNED_TOP)/parasitics/TT.spef \
 	  --threads 2 --out $(CHECKS_OUT)/power || status=1; \
 	CHECKS_BUILD=$(CHECKS_OUT) tests/power/run_cases.sh $(CHECKS_OUT)/power $(PORT)/8_final.odb $(TOP)/8_final.odb \
-	  --port-spef $(SIGNED)/fgdmx_port/parasitics/TT.spef --top-spef $(SIGNED)/fgdmx_top/parasitics/TT.spef || status=1; \
+	  --port-spef $(SIGNED_PORT)/parasitics/TT.spef --top-spef $(SIGNED_TOP)/parasitics/TT.spef || status=1; \
 	exit $$status
