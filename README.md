@@ -83,7 +83,7 @@ Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off comman
 |---|---|
 | `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, proofs of the surviving mutants, the partition's flow through placement, four-state runs on both synthesized netlists, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
-| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (about four hours on 15 cores); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (about five hours on 15 cores); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make mutant-diff` | the top and copies with the surviving mutants 7, 94 and 107 run side by side from the same stimulus, every output compared in every cycle, with bad cases that must differ (about 8 minutes; `tb/README.md`) |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
 | `make handoff` | each level's routed database, GDS, LEF, Liberty and SPEF per corner, netlist, scan chains and stand-alone SDC per mode and corner in `build/handoff`, with a manifest of sizes and checksums (`doc/integration.rst`) |
