@@ -70,6 +70,22 @@ MITER_PROOFS = {
         top="ring_clear_sync_miter", defines=["PINS"], mode="prove", depth=8),
 }
 
+# Mutant 107 on the pacer. COUNT and ZERO are proofs of the real pacer alone
+# with its configuration memory as registers, whose facts the miter assumes.
+PACER_FILES = ["sim/ICGx1_ASAP7_75t_R.v", "rtl/fgdmx_clock_gate.sv", "rtl/fgdmx_ram_pacer.sv", "rtl/fgdmx_pacer.sv"]
+PACER_PROOF = dict(props="pacer_write_back.sv", files=PACER_FILES, top="pacer_write_back_miter",
+                   steps=1, free_undriven=True, single=True)
+
+# A bounded run from power-up never gets past the sweep's 2,048 cycles, so
+# the pacer's bad cases start from the state that the sweep leaves instead
+PACER_BAD = dict(defines=["AFTER_SWEEP"], mode="bmc", depth=40)
+MITER_PROOFS.update({
+    "pacer_count": dict(PACER_PROOF, patch=None, defines=["COUNT"], mode="prove", depth=2, bad=PACER_BAD),
+    "pacer_count_zero": dict(PACER_PROOF, patch=None, defines=["ZERO"], mode="prove", depth=1),
+    "pacer_write_back": dict(PACER_PROOF, patch="m107_config_write_back.patch", defines=["MITER"],
+                             mode="prove", depth=12, bad=PACER_BAD),
+})
+
 # Covers that must be reached, so that the assumptions of a miter leave the
 # mutant room to take effect
 COVERS = {
@@ -85,6 +101,8 @@ BAD_CASES = {
     "bad_grant_hit_without_valid": "grant_pins",
     "bad_ring_hold_without_clear_request": "ring_clear_settle",
     "bad_abort_keeps_waiting": "ring_clear_pins",
+    "bad_count_in_write_cycle": "pacer_count",
+    "bad_config_enable_flipped": "pacer_write_back",
 }
 
 
@@ -170,20 +188,35 @@ def prepare_miter(name, proof, patch, work):
     for path in proof["files"]:
         shutil.copy(ROOT / path, source / "real" / pathlib.Path(path).name)
 
-    copy = source / "copy"
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
-    result = subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(CASES / patch)],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
-    texts = [(copy / path).read_text() for path in proof["files"]]
-    names = sorted({module for text in texts for module in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
-    pattern = re.compile(r"\b(" + "|".join(names) + r")\b")
+    # A proof without a patch of its own reads the real module alone, and its
+    # bad cases patch that module.
     mutant = []
-    for path, text in zip(proof["files"], texts):
-        target = source / f"mutant_{pathlib.Path(path).name}"
-        target.write_text(pattern.sub(lambda match: f"mutant_{match.group(1)}", text))
-        mutant.append(target)
+    if patch and not proof["patch"]:
+        real = source / "patched"
+        for path in proof["files"]:
+            (real / path).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / path, real / path)
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(real), "-i", str(CASES / patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
+        for path in proof["files"]:
+            shutil.copy(real / path, source / "real" / pathlib.Path(path).name)
+    elif patch:
+        copy = source / "copy"
+        shutil.copytree(ROOT / "rtl", copy / "rtl")
+        shutil.copytree(ROOT / "sim", copy / "sim")
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(CASES / patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
+        texts = [(copy / path).read_text() for path in proof["files"]]
+        names = sorted({module for text in texts for module in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
+        pattern = re.compile(r"\b(" + "|".join(names) + r")\b")
+        for path, text in zip(proof["files"], texts):
+            target = source / f"mutant_{pathlib.Path(path).name}"
+            target.write_text(pattern.sub(lambda match: f"mutant_{match.group(1)}", text))
+            mutant.append(target)
     shutil.copy(PROPS / proof["props"], source / proof["props"])
 
     files = [source / "real" / pathlib.Path(path).name for path in proof["files"]] + mutant
@@ -197,17 +230,24 @@ def prepare_miter(name, proof, patch, work):
         "proc",
         # the step registers become flops of the solver's clock, or the
         # clocks of the miter would not advance in every step
-        f"select -assert-count 3 {steps}",
+        f"select -assert-count {proof.get('steps', 3)} {steps}",
         f"formalff -clk2ff {steps}",
+        # the macros that the props leave without a body read freely
+        *(["flatten", "setundef -undriven -anyseq"] if proof.get("free_undriven") else []),
         f"prep -top {proof['top']}", "",
         "[files]", *[str(path) for path in files], "",
     ]
 
     # A proof is a bounded check from power-up by ABC, which is much faster
     # here than smtbmc's base case, and smtbmc's induction step, to the same
-    # depth. A cover is smtbmc's alone.
-    tasks = {"cover": ("cover", "smtbmc yices")} if proof["mode"] == "cover" else \
-        {"bmc": ("bmc", "abc bmc3"), "induction": ("prove", "smtbmc --induction yices")}
+    # depth. The pacer proofs hold an array, which ABC cannot read, so smtbmc
+    # does both steps there in one run. A cover is smtbmc's alone.
+    if proof["mode"] in ("cover", "bmc"):
+        tasks = {proof["mode"]: (proof["mode"], "smtbmc yices")}
+    elif proof.get("single"):
+        tasks = {"prove": ("prove", "smtbmc yices")}
+    else:
+        tasks = {"bmc": ("bmc", "abc bmc3"), "induction": ("prove", "smtbmc --induction yices")}
     runs = {}
     for task, (mode, engine) in tasks.items():
         sby = ["[options]", f"mode {mode}", f"depth {proof['depth']}", "multiclock on", "",
@@ -222,8 +262,8 @@ def run_miter(name, proof, patch, work, timeout):
         runs = prepare_miter(name, proof, patch, work)
     except (RuntimeError, OSError) as error:
         return "ERROR", str(error)
-    if "cover" in runs:
-        return solve(runs["cover"], work, timeout)
+    if len(runs) == 1:
+        return solve(next(iter(runs.values())), work, timeout)
     status, detail = solve(runs["bmc"], work, timeout)
     if status != "PASS":
         return status, detail
@@ -350,7 +390,10 @@ def main():
         if args.only and case not in args.only:
             continue
         if proof_name in MITER_PROOFS:
-            status, detail = run_miter(case, MITER_PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
+            proof = MITER_PROOFS[proof_name]
+            if proof.get("bad"):
+                proof = {**proof, **proof["bad"], "defines": proof["defines"] + proof["bad"]["defines"]}
+            status, detail = run_miter(case, proof, f"{case}.patch", out / case, args.timeout)
         elif proof_name in EQUIV_PROOFS:
             status, detail = run_equiv(case, EQUIV_PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
         else:
