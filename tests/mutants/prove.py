@@ -78,7 +78,7 @@ PACER_PROOF = dict(props="pacer_write_back.sv", files=PACER_FILES, top="pacer_wr
 
 # A bounded run from power-up never gets past the sweep's 2,048 cycles, so
 # the pacer's bad cases start from the state that the sweep leaves instead
-PACER_BAD = dict(defines=["AFTER_SWEEP"], mode="bmc", depth=40)
+PACER_BAD = dict(defines=["AFTER_SWEEP"], mode="bmc", depth=16)
 MITER_PROOFS.update({
     "pacer_count": dict(PACER_PROOF, patch=None, defines=["COUNT"], mode="prove", depth=2, bad=PACER_BAD),
     "pacer_count_zero": dict(PACER_PROOF, patch=None, defines=["ZERO"], mode="prove", depth=1),
@@ -90,6 +90,8 @@ MITER_PROOFS.update({
 # mutant room to take effect
 COVERS = {
     "ring_clear_reached": dict(MITER_PROOFS["ring_clear_settle"], defines=["COVER"], mode="cover", depth=40),
+    "pacer_write_back_reached": dict(MITER_PROOFS["pacer_write_back"], defines=["MITER", "AFTER_SWEEP", "COVER"],
+                                     mode="cover", depth=16),
 }
 
 # Bad cases: a proof run on a copy that really is broken must fail

@@ -1,4 +1,4 @@
-// Mutant 107: the pacer beside a copy with the mutant, or alone with COUNT
+// Mutant 107: the real pacer alone (COUNT, ZERO) or beside a copy with the mutant
 module pacer_write_back_miter (
   input logic        step_clock,
   input logic        reset,
@@ -276,22 +276,16 @@ module pacer_write_back_miter (
 `endif
 
 `ifdef ZERO
-  // The whole tree, with every node equal to the sum of its children as
-  // COUNT shows for each path. A zero count then leaves no context enabled
-  // but the one whose disable is pending.
+  // Any tree of sums modulo 4,096 in which every node equals the sum of its
+  // two children, as COUNT shows of the partial counts. The sums are left
+  // without a driver, so they read freely. With the count relation, a zero
+  // count then leaves no context enabled but the one whose disable is
+  // pending, because no sum can wrap below 2,048 contexts.
   for (genvar level = 0; level < 11; level++) begin : g_level
     logic [2**level-1:0][11:0] sum;
     logic [2**level-1:0][11:0] children;
 
     for (genvar node = 0; node < 2**level; node++) begin : g_node
-      always_ff @(posedge real_clk) begin
-        if (sweep_end) begin
-          sum[node] <= '0;
-        end else if (write_enable && (u_real.config_address >> (11 - level)) == node) begin
-          sum[node] <= sum[node] + write_delta;
-        end
-      end
-
       if (level == 10) begin : g_leaf
         assign children[node] = {11'd0, model_enable[2*node]} + {11'd0, model_enable[2*node+1]};
       end else begin : g_inner
@@ -438,8 +432,11 @@ module pacer_write_back_miter (
     assume (u_mutant.state_rdata == u_real.state_rdata);
   end
 
-  // Writes of the mutant away from context 0 leave its words equal
+  // Writes of the mutant away from context 0 leave its words equal. The
+  // mutant must access its macro whenever the real pacer does, or its read
+  // data would be taken as the real one's after the real macro moved on.
   always_comb begin
+    assert (!u_real.config_ce || u_mutant.config_ce);
     if (real_write && u_real.config_address != 11'd0) begin
       assert (mutant_write && u_mutant.config_address == u_real.config_address &&
           u_mutant.config_wdata[28:0] == u_real.config_wdata[28:0]);
@@ -585,6 +582,16 @@ module pacer_write_back_miter (
       assert (!overlay_valid && u_real.add_index == 11'd0 && (real_phase || u_real.capture_index == 11'd0));
     end
   end
+
+  // The mutant takes effect: its capture stage holds another enable than the
+  // real one. From the end of the sweep, that takes the stale word of the
+  // first write-back, because two neighbouring contexts read at different
+  // enables only come round again after 2,048 visits.
+`ifdef COVER
+  always_comb begin
+    cover (real_phase && u_mutant.capture_enable != u_real.capture_enable);
+  end
+`endif
 
 `ifdef AFTER_SWEEP
   always_comb begin

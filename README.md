@@ -121,16 +121,18 @@ surviving mutants are described in `tb/README.md`.
   nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session's crash
   of runs 09 and 10 is fixed in 331ae00 (it kept path ends across a timing
   update); in runs 11 and 12 it had nothing to swap.
-- Mutant 107 of the top's draw rests on an argument and on bounded
-  side-by-side runs against the real design that showed no difference at
-  any pin (`make mutant-diff`); it is not proved. A proof would need the
-  invariant that the pacer's enabled count equals the number of enabled
-  contexts over all 2,048 words. Mutants 7, 11, 28, 94 and 100 are proved
-  to change no output that the interface defines (`tb/README.md`). The
-  proof of mutant 7 assumes the specification's two clock periods and
-  models no metastability.
+- Mutant 107 of the top's draw is proved to change no output of the pacer
+  in functional mode only under an assumed bound: a request to the pacer
+  that a ring reset drops must have lasted at least 7 core cycles (the
+  proof needs 6). The bound is argued from the ring node's handshake and
+  the specification's clocks, not proved. The proof also rests on a
+  hand-read step between its two counting proofs (`tb/README.md`).
+  Mutants 7, 11, 28, 94 and 100 are proved to change no output that the
+  interface defines. The proof of mutant 7 assumes the specification's two
+  clock periods and models no metastability.
 - Release 1.0 (commit 4e2f1c8) is declared with the flat-timing miss of
-  that time (shift/FF -0.7 ps, before the check opened the clock gates), and its hand-off comes from run 12's routed databases (`make handoff`,
+  that time (shift/FF -0.7 ps, before the check opened the clock gates), and
+  its hand-off comes from run 12's routed databases (`make handoff`,
   `make handoff-tables`, `make reports`; `runs/release_1.0.rst`). Copies of
   the SLVT, idle-power and SRAM-power reports and of the hand-off manifest
   are in `runs/reports`.

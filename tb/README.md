@@ -13,9 +13,11 @@ mutant to the draw ahead of the drop counter's, so mutant 28 is drawn as 29
 since then, and the six are the same. None of them is
 caught by a bench run, and the bench was not changed for them. Five are shown
 by proof to change no output, or only data that the interface leaves
-undefined. The other one, mutant 107, was run side by side with the real
-design over bounded stimulus and gave no difference at any pin, which is not
-a proof.
+undefined. The sixth, mutant 107, is shown by proof to change no output of the
+pacer in functional mode, under an assumption on how soon a request to the
+pacer can be dropped. That assumption is read from the RTL of the ring node
+and the specification's clocks, and it is not proved. Mutant 107 also gave no
+difference at any pin when run side by side with the real design.
 
 | Mutant | Change | Verdict | Check |
 |---|---|---|---|
@@ -24,7 +26,7 @@ a proof.
 | 28 | ones flag of a byte of `DROP1` not set when the byte wraps to `0xff` | equivalent | proofs `drop_carry_byte1`, `drop_carry_byte2` |
 | 94 | `u_pacer.grant_client` loaded while no grant is valid | equivalent | proofs `grant_client`, `grant_pins`, and side-by-side runs |
 | 100 | `u_port3.u_calendar.response_rdata` loaded outside `MERGE` for word accesses | changes only the data of error responses, which the interface leaves undefined | proof `calendar_rdata` |
-| 107 | pacer configuration memory written back in every write cycle | no output changes in the side-by-side runs | side-by-side runs, not proved |
+| 107 | pacer configuration memory written back in every write cycle | equivalent at the pacer's pins in functional mode, for requests that last at least 7 core cycles or until their response | proofs `pacer_count`, `pacer_count_zero`, `pacer_write_back`, and side-by-side runs |
 
 The proofs are run with
 
@@ -34,16 +36,22 @@ which runs SymbiYosys with yices on a copy of the RTL under `--out`, or the
 equivalence passes of Yosys for `grant_pins`. The two proofs of mutant 7 run
 on a two-copy model in two clock domains, each as a bounded check from
 power-up by ABC's `bmc3` and an induction step of smtbmc to the same depth.
+The three pacer proofs of mutant 107 hold an array, which ABC cannot read, so
+smtbmc does the base case and the induction step there in one run. Their bad
+cases and cover are bounded runs that start from the state a sweep leaves,
+because no bounded run from power-up gets past the sweep's 2,048 cycles.
 The script fails when a proof fails, errs, times out or gives no verdict, when
-the cover `ring_clear_reached` is not reached, and when a bad case is not
-refuted (a counterexample, or a point left unproven for `grant_pins`). Each of
-the bad cases `bad_drop_ones_reset_high`, `bad_merge_output_drops_buffer`,
-`bad_calendar_halves_swapped`, `bad_grant_valid_without_active`,
-`bad_grant_hit_without_valid`, `bad_ring_hold_without_clear_request` and
-`bad_abort_keeps_waiting` in `tests/cases/mutants/` breaks the property of one
-proof. The mutants of 7, 11 and 28 are applied from
-`m007_ring_clear_request_sync.patch`, `m011_merge_gate.patch` and the two
-`m028_*.patch` files there. Mutant 100 is written into the calendar proof as a
+the cover `ring_clear_reached` or `pacer_write_back_reached` is not reached,
+and when a bad case is not refuted (a counterexample, or a point left unproven
+for `grant_pins`). Each of the bad cases `bad_drop_ones_reset_high`,
+`bad_merge_output_drops_buffer`, `bad_calendar_halves_swapped`,
+`bad_grant_valid_without_active`, `bad_grant_hit_without_valid`,
+`bad_ring_hold_without_clear_request`, `bad_abort_keeps_waiting`,
+`bad_count_in_write_cycle` and `bad_config_enable_flipped` in
+`tests/cases/mutants/` breaks the property of one proof. The mutants of 7, 11,
+28 and 107 are applied from `m007_ring_clear_request_sync.patch`,
+`m011_merge_gate.patch`, the two `m028_*.patch` files and
+`m107_config_write_back.patch` there. Mutant 100 is written into the calendar proof as a
 second register, and mutant 94 into `grant_client` as a second register and
 into `grant_pins` as a masked input. One run of the command on commit f59891c
 took 67 seconds for everything, of which the proofs, cover and bad cases of
@@ -295,26 +303,78 @@ A request stays valid until its response, or at least seven core cycles when
 a ring reset drops it, because the clear request leaves the ring side at least
 one ring cycle after the request's toggle. That rules out the first two. The
 third rests on `enabled_count` being exactly the number of enabled contexts.
-So, as far as we can tell, `gate_enable` never differs. In the side-by-side
-runs `in_flight` differed in 1,519 samples while `gate_enable` never did.
+In the side-by-side runs `in_flight` differed in 1,519 samples while
+`gate_enable` never did.
 
-This is not proved, and no proof of it is committed. A proof at the pacer
-needs the two facts from outside its pipeline that the cases above rest on.
-The first, that `enabled_count` equals the number of enabled contexts, is an
-invariant over all 2,048 words of the memory, which k-induction can state
-only as a sum of 2,048 enable bits. A trial of that sum on its own, on a plain
-model of 2,048 bits written one at a time with a tree of partial counts as
-the invariant, did not finish in the time we allowed, so the pacer proof was
-not built. The second, the shortest dropped request, depends on both clocks
-and could use the clock model of the proofs of mutant 7. A first try at it
-needed more invariants of the node than were written, and it is not
-committed either. An earlier bounded two-copy check of `fgdmx_pacer` with
-`reset` and `sweep` as free inputs found `enabled_count` different after
-seven cycles. That trace needs a reset that is not followed by the full
-sweep, which the ring head always starts after a core reset. A proof at the
-top would need more than 2,048 cycles of depth and was not tried. The check
-is the side-by-side run. Besides the bench runs, the directed pacer case of
-`diff_tb.sv` makes two runs of 12 rounds and 24 short rounds.
+`tests/mutants/props/pacer_write_back.sv` holds three proofs on
+`fgdmx_pacer` and a cover, chosen by a define. The configuration macro of the
+real pacer is cut out and modelled. Its 2,048 enable bits are registers, so
+that they can be counted, its increments are an SMT array, and its read data
+is the old word of the context accessed, as the macro returns it. The state
+macros are cut out and read freely. One step is half a core cycle, and the
+ICG model from `sim/` keeps the root clock gate in the proofs. The sweep comes
+from a copy of the ring head's sweep counter, and the core reset is high at
+power-up.
+
+| Proof | Depth | What it shows |
+|---|---|---|
+| `pacer_count` | 2 steps | after a full sweep, `enabled_count` equals the root of a tree of partial counts plus the change of the pending write-back; the capture and add stages hold the memory word of their context unless a software write was merged; the read data in a write cycle is the word of the visited context; no context is enabled during the first visit after the sweep; every node of the tree equals the sum of its two children |
+| `pacer_count_zero` | 1 step | with those node equations and the count relation, a zero `enabled_count` leaves no context enabled except one whose disable is pending |
+| `pacer_write_back` | 12 steps | with the facts of the two proofs above assumed, the real pacer and a copy with the mutant, driven from the same inputs, have the same `gate_enable` and the same outputs in every cycle |
+
+Level L of the tree holds 2^L sums, each of the enable bits below it, modulo
+4,096. Each sum takes the change of every write below it, and the end of the
+sweep clears the sums with the memory. `pacer_count` keeps only the sums on
+the path to one context, picked freely at power-up and then held, and the
+sums beside that path. Each node then needs nothing but itself for the
+induction, and because the pick is free, the equations hold for every node.
+`pacer_count_zero` takes any tree of sums that meets all the equations at
+once, so it does not depend on how the sums were made. That the path sums of
+`pacer_count` are the nodes of one such tree follows from their common update
+rule and clear, which we read rather than checked. A trial with all 2,047
+sums as registers in a single induction gave no answer in several minutes.
+
+In `pacer_write_back` the mutant's macro is modelled as the real macro's
+words, except that context 0 may hold another word, of which only the enable
+bit is kept. The read data of the two copies is equal after both read the
+same context at the same edge, and only its enable bit is known otherwise.
+The steps of that model are assertions of the proof: every write of the
+mutant away from context 0 is the real pacer's own write or writes back the
+word of the real add stage (the memory's word, by `pacer_count`), the mutant
+accesses its macro whenever the real pacer does, and both state macros see
+the same accesses. The proof assumes the following of the pacer's inputs.
+
+- `scan_en` and `test_mode` are low, as the interface requires in functional
+  mode. With either high the gates are open anyway, but a difference in
+  `gate_enable` could take effect once they fall.
+- A request is never raised under reset or the sweep, and its fields hold
+  while it stays, as the ring node and head make it.
+- A request ends in the cycle after its response, with a core reset, or
+  otherwise after at least 7 core cycles. This is the bound of the argument
+  above, and it is not proved.
+- Both copies power up alike.
+
+The proof also passed with 6 cycles in place of 7 in a trial run, and with 5
+its induction failed. A bounded run from the end of a sweep with 5 cycles
+reaches, at step 9, the stale enable of the first case in the mutant's
+capture stage with nothing in the real pacer to hold its gate open. Only the
+reset, high in that cycle, keeps the two gates alike in that trace.
+
+The cover `pacer_write_back_reached` shows, from the end of a sweep, a cycle
+in which the two capture stages hold different enables (step 9, the stale
+word of the first write-back). The bad case `bad_count_in_write_cycle`
+updates `enabled_count` in the write cycle instead of the read cycle, and
+`pacer_count` fails at step 5 of a run from the end of a sweep.
+`bad_config_enable_flipped`, the mutant with the written-back enable
+inverted, fails `pacer_write_back` at step 7, where the copy's context 0 still
+differs after the first round.
+
+Equal outputs of `u_pacer` stand for the top. The mutation and both macros
+are inside the pacer, and the pacer's inputs come from the pins, the ring
+head and the partitions, which see the pacer only through its outputs.
+
+The side-by-side runs are kept. Besides the bench runs, the directed pacer
+case of `diff_tb.sv` makes two runs of 12 rounds and 24 short rounds.
 
 A round fills every context (enabled in two rounds of three, so the memory
 holds enabled words before the sweep) and gives a core reset of 2.3 to 30 ns.
@@ -339,5 +399,5 @@ its visit, so its answer shows where the pacer stopped.
 | samples with `in_flight` apart, all 17 runs | 1,519 |
 | samples with `gate_enable` apart, all 17 runs | 0 |
 
-What stays unchecked is any other sequence, and the argument above is not
-proved.
+The bound on dropped requests is the one step of the argument above that
+neither the proofs nor these runs check in general.
