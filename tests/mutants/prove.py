@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Proofs that the surviving mutants change no output, and their bad cases."""
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import shutil
@@ -352,58 +353,49 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/mutant_proofs"))
     parser.add_argument("--only", nargs="*", help="proofs or bad cases by name")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--jobs", type=int, default=1, help="checks run at the same time")
     args = parser.parse_args()
     out = pathlib.Path(args.out).resolve()
 
-    failures = 0
+    # Every check as (label, run, verdict it must give), in report order
+    checks = []
     for name, proof in PROOFS.items():
-        if args.only and name not in args.only:
-            continue
-        status, detail = run(name, proof, proof["patch"], out / name, args.timeout)
-        print(f"PROOF {name}: {status} {detail}".rstrip())
-        if status != "PASS":
-            failures += 1
-
+        checks.append((f"PROOF {name}", lambda name=name, proof=proof:
+                       run(name, proof, proof["patch"], out / name, args.timeout), "PASS", name))
     for name, proof in EQUIV_PROOFS.items():
-        if args.only and name not in args.only:
-            continue
-        status, detail = run_equiv(name, proof, proof["patch"], out / name, args.timeout)
-        print(f"PROOF {name}: {status} {detail}".rstrip())
-        if status != "PASS":
-            failures += 1
-
+        checks.append((f"PROOF {name}", lambda name=name, proof=proof:
+                       run_equiv(name, proof, proof["patch"], out / name, args.timeout), "PASS", name))
     for name, proof in MITER_PROOFS.items():
-        if args.only and name not in args.only:
-            continue
-        status, detail = run_miter(name, proof, proof["patch"], out / name, args.timeout)
-        print(f"PROOF {name}: {status} {detail}".rstrip())
-        if status != "PASS":
-            failures += 1
-
+        checks.append((f"PROOF {name}", lambda name=name, proof=proof:
+                       run_miter(name, proof, proof["patch"], out / name, args.timeout), "PASS", name))
     for name, cover in COVERS.items():
-        if args.only and name not in args.only:
-            continue
-        status, detail = run_miter(name, cover, cover["patch"], out / name, args.timeout)
-        print(f"COVER {name}: {status} {detail}".rstrip())
-        if status != "PASS":
-            failures += 1
+        checks.append((f"COVER {name}", lambda name=name, cover=cover:
+                       run_miter(name, cover, cover["patch"], out / name, args.timeout), "PASS", name))
 
+    # Only a counterexample counts for a bad case; an error is not a caught case
     for case, proof_name in BAD_CASES.items():
-        if args.only and case not in args.only:
-            continue
         if proof_name in MITER_PROOFS:
             proof = MITER_PROOFS[proof_name]
             if proof.get("bad"):
                 proof = {**proof, **proof["bad"], "defines": proof["defines"] + proof["bad"]["defines"]}
-            status, detail = run_miter(case, proof, f"{case}.patch", out / case, args.timeout)
+            check = lambda case=case, proof=proof: run_miter(case, proof, f"{case}.patch", out / case, args.timeout)
         elif proof_name in EQUIV_PROOFS:
-            status, detail = run_equiv(case, EQUIV_PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
+            check = lambda case=case, proof=EQUIV_PROOFS[proof_name]: \
+                run_equiv(case, proof, f"{case}.patch", out / case, args.timeout)
         else:
-            status, detail = run(case, PROOFS[proof_name], f"{case}.patch", out / case, args.timeout)
-        print(f"CASE {case} ({proof_name}): {status} {detail}".rstrip())
-        # Only a counterexample counts; an error is not a caught case
-        if status != "FAIL":
-            failures += 1
+            check = lambda case=case, proof=PROOFS[proof_name]: \
+                run(case, proof, f"{case}.patch", out / case, args.timeout)
+        checks.append((f"CASE {case} ({proof_name})", check, "FAIL", case))
+
+    checks = [check for check in checks if not args.only or check[3] in args.only]
+    failures = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(check) for _, check, _, _ in checks]
+        for (label, _, verdict, _), future in zip(checks, futures):
+            status, detail = future.result()
+            print(f"{label}: {status} {detail}".rstrip(), flush=True)
+            if status != verdict:
+                failures += 1
 
     if failures:
         print(f"MUTANT PROOFS FAIL: {failures} proofs or bad cases went wrong")

@@ -306,19 +306,20 @@ third rests on `enabled_count` being exactly the number of enabled contexts.
 In the side-by-side runs `in_flight` differed in 1,519 samples while
 `gate_enable` never did.
 
-`tests/mutants/props/pacer_write_back.sv` holds three proofs on
-`fgdmx_pacer` and a cover, chosen by a define. The configuration macro of the
-real pacer is cut out and modelled. Its 2,048 enable bits are registers, so
-that they can be counted, its increments are an SMT array, and its read data
-is the old word of the context accessed, as the macro returns it. The state
-macros are cut out and read freely. One step is half a core cycle, and the
-ICG model from `sim/` keeps the root clock gate in the proofs. The sweep comes
-from a copy of the ring head's sweep counter, and the core reset is high at
-power-up.
+Three proofs on `fgdmx_pacer` show the argument at the pacer's pins, with the
+bound on dropped requests assumed. They and a cover are in
+`tests/mutants/props/pacer_write_back.sv`, chosen by a define. The
+configuration macro of the real pacer is cut out and modelled. Its 2,048
+enable bits are registers, so that they can be counted, its increments are an
+SMT array, and its read data is the old word of the context accessed, as the
+macro returns it. The state macros are cut out and read freely. One step is
+half a core cycle, and the ICG model from `sim/` keeps the root clock gate in
+the proofs. The sweep comes from a copy of the ring head's sweep counter, and
+the core reset is high at power-up.
 
 | Proof | Depth | What it shows |
 |---|---|---|
-| `pacer_count` | 2 steps | after a full sweep, `enabled_count` equals the root of a tree of partial counts plus the change of the pending write-back; the capture and add stages hold the memory word of their context unless a software write was merged; the read data in a write cycle is the word of the visited context; no context is enabled during the first visit after the sweep; every node of the tree equals the sum of its two children |
+| `pacer_count` | 2 steps | after a full sweep, `enabled_count` equals the root of a tree of partial counts plus the change of the pending write-back, the capture and add stages hold the memory word of their context unless a software write was merged, the read data in a write cycle is the word of the visited context, no context is enabled during the first visit after the sweep, and every node of the tree equals the sum of its two children |
 | `pacer_count_zero` | 1 step | with those node equations and the count relation, a zero `enabled_count` leaves no context enabled except one whose disable is pending |
 | `pacer_write_back` | 12 steps | with the facts of the two proofs above assumed, the real pacer and a copy with the mutant, driven from the same inputs, have the same `gate_enable` and the same outputs in every cycle |
 
