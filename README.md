@@ -126,7 +126,9 @@ surviving mutants are described in `tb/README.md`.
   that a ring reset drops must have lasted at least 7 core cycles (the
   proof needs 6). The bound is argued from the ring node's handshake and
   the specification's clocks, not proved. The proof also rests on a
-  hand-read step between its two counting proofs (`tb/README.md`).
+  hand-read step between its two counting proofs (`tb/README.md`). Its
+  checks add about 7 minutes to the proofs in `make ci`, where 3 were
+  set.
   Mutants 7, 11, 28, 94 and 100 are proved to change no output that the
   interface defines. The proof of mutant 7 assumes the specification's two
   clock periods and models no metastability.

@@ -39,11 +39,11 @@ power-up by ABC's `bmc3` and an induction step of smtbmc to the same depth.
 The three pacer proofs of mutant 107 hold an array, which ABC cannot read, so
 smtbmc does the base case and the induction step there in one run. Their bad
 cases and cover are bounded runs that start from the state a sweep leaves,
-because no bounded run from power-up gets past the sweep's 2,048 cycles.
-The script fails when a proof fails, errs, times out or gives no verdict, when
-the cover `ring_clear_reached` or `pacer_write_back_reached` is not reached,
-and when a bad case is not refuted (a counterexample, or a point left unproven
-for `grant_pins`). Each of the bad cases `bad_drop_ones_reset_high`,
+because no bounded run from power-up gets past the sweep's 2,048 cycles. The
+script fails when a proof fails, errs, times out or gives no verdict, when the
+cover `ring_clear_reached` or `pacer_write_back_reached` is not reached, and
+when a bad case is not refuted (a counterexample, or a point left unproven for
+`grant_pins`). Each of the bad cases `bad_drop_ones_reset_high`,
 `bad_merge_output_drops_buffer`, `bad_calendar_halves_swapped`,
 `bad_grant_valid_without_active`, `bad_grant_hit_without_valid`,
 `bad_ring_hold_without_clear_request`, `bad_abort_keeps_waiting`,
@@ -51,11 +51,16 @@ for `grant_pins`). Each of the bad cases `bad_drop_ones_reset_high`,
 `tests/cases/mutants/` breaks the property of one proof. The mutants of 7, 11,
 28 and 107 are applied from `m007_ring_clear_request_sync.patch`,
 `m011_merge_gate.patch`, the two `m028_*.patch` files and
-`m107_config_write_back.patch` there. Mutant 100 is written into the calendar proof as a
-second register, and mutant 94 into `grant_client` as a second register and
-into `grant_pins` as a masked input. One run of the command on commit f59891c
-took 67 seconds for everything, of which the proofs, cover and bad cases of
-mutant 7 took 31 seconds in a run of their own.
+`m107_config_write_back.patch` there. Mutant 100 is written into the calendar
+proof as a second register, and mutant 94 into `grant_client` as a second
+register and into `grant_pins` as a masked input. One run of the command on
+commit d8995ca, one check at a time, took 488 seconds for everything. The
+checks of mutant 107 took 430 of them (`pacer_count` 119 s, `pacer_count_zero`
+44 s, `pacer_write_back` 121 s, the cover 55 s and the two bad cases 33 s and
+58 s), more than twice the 3 minutes set for them in `make ci`. The option
+`--jobs` runs several checks at once, and it was not timed. An earlier run on
+commit f59891c took 67 seconds for everything before mutant 107, of which the
+proofs, cover and bad cases of mutant 7 took 31 seconds in a run of their own.
 
 ### Side-by-side runs
 
