@@ -354,17 +354,17 @@ the same accesses. The proof assumes the following of the pacer's inputs.
   mode. With either high the gates are open anyway, but a difference in
   `gate_enable` could take effect once they fall.
 - A request is never raised under reset or the sweep, and its fields hold
-  while it stays, as the ring node and head make it.
+  while it stays, as we read it from the ring node and head.
 - A request ends in the cycle after its response, with a core reset, or
   otherwise after at least 7 core cycles. This is the bound of the argument
   above, and it is not proved.
 - Both copies power up alike.
 
-The proof also passed with 6 cycles in place of 7 in a trial run, and with 5
-its induction failed. A bounded run from the end of a sweep with 5 cycles
-reaches, at step 9, the stale enable of the first case in the mutant's
-capture stage with nothing in the real pacer to hold its gate open. Only the
-reset, high in that cycle, keeps the two gates alike in that trace.
+With 6 cycles in place of 7 the proof passes too (one trial run). With 5, a
+bounded run from the end of a sweep reaches, at step 9, the stale enable of
+the first case in the mutant's capture stage with nothing in the real pacer
+to hold its gate open. Only the reset, high in that cycle, keeps the two
+gates alike in that trace.
 
 The cover `pacer_write_back_reached` shows, from the end of a sweep, a cycle
 in which the two capture stages hold different enables (step 9, the stale
@@ -373,7 +373,7 @@ updates `enabled_count` in the write cycle instead of the read cycle, and
 `pacer_count` fails at step 5 of a run from the end of a sweep.
 `bad_config_enable_flipped`, the mutant with the written-back enable
 inverted, fails `pacer_write_back` at step 7, where the copy's context 0 still
-differs after the first round.
+differs after the write-back that should restore it.
 
 Equal outputs of `u_pacer` stand for the top. The mutation and both macros
 are inside the pacer, and the pacer's inputs come from the pins, the ring
