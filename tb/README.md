@@ -373,7 +373,10 @@ updates `enabled_count` in the write cycle instead of the read cycle, and
 `pacer_count` fails at step 5 of a run from the end of a sweep.
 `bad_config_enable_flipped`, the mutant with the written-back enable
 inverted, fails `pacer_write_back` at step 7, where the copy's context 0 still
-differs after the write-back that should restore it.
+differs after the write-back that should restore it. `pacer_count_zero` has
+no bad case. It reads nothing of the pacer but the count relation that
+`pacer_count` checks, so no patch of the RTL can break it, and it was never
+run on a broken tree.
 
 Equal outputs of `u_pacer` stand for the top. The mutation and both macros
 are inside the pacer, and the pacer's inputs come from the pins, the ring
