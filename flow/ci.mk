@@ -33,9 +33,10 @@ ci-faults:
 	signoff run signoff/fgdmx_top.toml --only faults -j 4 --out $$out/faults; \
 	status=$$?; rm -rf $$out; exit $$status
 
-# Proofs that the surviving mutants change no output, with their bad cases
+# Proofs that the surviving mutants change no output, with their bad cases,
+# three at a time (the pacer's take about 7 of their 8 minutes on one)
 ci-mutant-proofs:
-	python3 tests/mutants/prove.py --out $(CI_OUT)/mutant_proofs
+	python3 tests/mutants/prove.py --jobs 3 --out $(CI_OUT)/mutant_proofs
 
 # Side-by-side runs of the top and copies with mutants 7, 94 and 107, with their
 # bad cases (about 8 minutes at two jobs, so not part of ci)

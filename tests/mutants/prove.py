@@ -82,7 +82,7 @@ PACER_PROOF = dict(props="pacer_write_back.sv", files=PACER_FILES, top="pacer_wr
 PACER_BAD = dict(defines=["AFTER_SWEEP"], mode="bmc", depth=16)
 MITER_PROOFS.update({
     "pacer_count": dict(PACER_PROOF, patch=None, defines=["COUNT"], mode="prove", depth=2, bad=PACER_BAD),
-    "pacer_count_zero": dict(PACER_PROOF, patch=None, defines=["ZERO"], mode="prove", depth=1),
+    "pacer_count_zero": dict(PACER_PROOF, patch=None, defines=["ZERO"], mode="prove", depth=1, lemma=True),
     "pacer_write_back": dict(PACER_PROOF, patch="m107_config_write_back.patch", defines=["MITER"],
                              mode="prove", depth=12, bad=PACER_BAD),
 })
@@ -106,6 +106,7 @@ BAD_CASES = {
     "bad_abort_keeps_waiting": "ring_clear_pins",
     "bad_count_in_write_cycle": "pacer_count",
     "bad_config_enable_flipped": "pacer_write_back",
+    "bad_tree_leaf_drops_child": "pacer_count_zero",
 }
 
 
@@ -192,9 +193,20 @@ def prepare_miter(name, proof, patch, work):
         shutil.copy(ROOT / path, source / "real" / pathlib.Path(path).name)
 
     # A proof without a patch of its own reads the real module alone, and its
-    # bad cases patch that module.
+    # bad cases patch that module, or the props where the proof is a lemma of
+    # the props alone.
     mutant = []
-    if patch and not proof["patch"]:
+    props = PROPS / proof["props"]
+    if patch and f"b/tests/mutants/props/{proof['props']}" in (CASES / patch).read_text():
+        tree = source / "props"
+        (tree / "tests/mutants/props").mkdir(parents=True)
+        shutil.copy(props, tree / "tests/mutants/props" / proof["props"])
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(tree), "-i", str(CASES / patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
+        props = tree / "tests/mutants/props" / proof["props"]
+    elif patch and not proof["patch"]:
         real = source / "patched"
         for path in proof["files"]:
             (real / path).parent.mkdir(parents=True, exist_ok=True)
@@ -220,7 +232,7 @@ def prepare_miter(name, proof, patch, work):
             target = source / f"mutant_{pathlib.Path(path).name}"
             target.write_text(pattern.sub(lambda match: f"mutant_{match.group(1)}", text))
             mutant.append(target)
-    shutil.copy(PROPS / proof["props"], source / proof["props"])
+    shutil.copy(props, source / proof["props"])
 
     files = [source / "real" / pathlib.Path(path).name for path in proof["files"]] + mutant
     files.append(source / proof["props"])
@@ -280,6 +292,16 @@ def run_miter(name, proof, patch, work, timeout):
         return "PASS", f"no failure to depth {proof['depth']}, induction passed"
     failed = [line for line in result.stdout.splitlines() if "failed assertion" in line]
     return "UNKNOWN", "induction failed: " + (failed[-1].split("] ", 1)[-1] if failed else "no verdict")
+
+
+def run_lemma_case(name, proof, patch, work, timeout):
+    # A lemma of the props holds in every state that meets its assumptions,
+    # reachable or not, so a failed induction step is a counterexample to it.
+    status, detail = run_miter(name, proof, patch, work, timeout)
+    log = (work / "sby.log").read_text() if (work / "sby.log").exists() else ""
+    if status == "UNKNOWN" and "failed assertion" in log:
+        return "FAIL", f"induction step: {detail}"
+    return status, detail
 
 
 def run_equiv(name, proof, patch, work, timeout):
@@ -378,7 +400,9 @@ def main():
             proof = MITER_PROOFS[proof_name]
             if proof.get("bad"):
                 proof = {**proof, **proof["bad"], "defines": proof["defines"] + proof["bad"]["defines"]}
-            check = lambda case=case, proof=proof: run_miter(case, proof, f"{case}.patch", out / case, args.timeout)
+            runner = run_lemma_case if proof.get("lemma") else run_miter
+            check = lambda case=case, proof=proof, runner=runner: \
+                runner(case, proof, f"{case}.patch", out / case, args.timeout)
         elif proof_name in EQUIV_PROOFS:
             check = lambda case=case, proof=EQUIV_PROOFS[proof_name]: \
                 run_equiv(case, proof, f"{case}.patch", out / case, args.timeout)

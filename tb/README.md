@@ -48,7 +48,11 @@ when a bad case is not refuted (a counterexample, or a point left unproven for
 `bad_grant_valid_without_active`, `bad_grant_hit_without_valid`,
 `bad_ring_hold_without_clear_request`, `bad_abort_keeps_waiting`,
 `bad_count_in_write_cycle` and `bad_config_enable_flipped` in
-`tests/cases/mutants/` breaks the property of one proof. The mutants of 7, 11,
+`tests/cases/mutants/` breaks the property of one proof.
+`bad_tree_leaf_drops_child` patches the props instead: its tree leaves one
+context out of a leaf's sum, and the lemma `pacer_count_zero` must then fail.
+A lemma holds in every state that meets its assumptions, reachable or not,
+so a failed induction step counts as its counterexample. The mutants of 7, 11,
 28 and 107 are applied from `m007_ring_clear_request_sync.patch`,
 `m011_merge_gate.patch`, the two `m028_*.patch` files and
 `m107_config_write_back.patch` there. Mutant 100 is written into the calendar
@@ -58,7 +62,9 @@ commit d8995ca, one check at a time, took 488 seconds for everything. The
 checks of mutant 107 took 430 of them (`pacer_count` 119 s, `pacer_count_zero`
 44 s, `pacer_write_back` 121 s, the cover 55 s and the two bad cases 33 s and
 58 s), more than twice the 3 minutes set for them in `make ci`. The option
-`--jobs` runs several checks at once, and it was not timed. An earlier run on
+`--jobs` runs several checks at once. `make ci` runs three at a time, and so
+everything, with the bad case `bad_tree_leaf_drops_child` added, took 190
+seconds beside a layout run at 8 threads, on the commit that added that case. An earlier run on
 commit f59891c took 67 seconds for everything before mutant 107, of which the
 proofs, cover and bad cases of mutant 7 took 31 seconds in a run of their own.
 
@@ -373,10 +379,11 @@ updates `enabled_count` in the write cycle instead of the read cycle, and
 `pacer_count` fails at step 5 of a run from the end of a sweep.
 `bad_config_enable_flipped`, the mutant with the written-back enable
 inverted, fails `pacer_write_back` at step 7, where the copy's context 0 still
-differs after the write-back that should restore it. `pacer_count_zero` has
-no bad case. It reads nothing of the pacer but the count relation that
-`pacer_count` checks, so no patch of the RTL can break it, and it was never
-run on a broken tree.
+differs after the write-back that should restore it. `pacer_count_zero`
+reads nothing of the pacer but the count relation that `pacer_count` checks,
+so no patch of the RTL can break it. Its bad case `bad_tree_leaf_drops_child`
+breaks the tree instead, and the induction step finds a state with context 1
+enabled and a count of zero (44 s with the proof itself, `--jobs 2`).
 
 Equal outputs of `u_pacer` stand for the top. The mutation and both macros
 are inside the pacer, and the pacer's inputs come from the pins, the ring
