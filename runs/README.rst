@@ -29,6 +29,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 11   331ae00  fgdmx_top   signoff       +8.5       0        +7.2     0         0      4,729
 12   4e2f1c8  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 12   4e2f1c8  fgdmx_top   signoff       +21.5      0        +7.5     0         0      4,728
+13   dd3aa64  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
+13   dd3aa64  fgdmx_top   finish        +21.5      0        +7.5     0         n/a    4,728
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -45,7 +47,11 @@ signoff from an empty build, its top on 331ae00. Its top was judged by hand
 on 1cf6fc9 and is signed off by signoff run (the misses of the project's own
 checks are in its record). Run 12 rebuilt the top from its clock tree in a
 copy of run 11's build on 4e2f1c8, with run 11's partition, and both levels
-pass signoff run and its release bars. From run 04 on, WNS and hold are
+pass signoff run and its release bars. Run 13 is one make
+signoff from an empty build of dd3aa64. Its partition is signed off by
+signoff run; its top row is the finish stage's own timing report on its
+extraction, since the top's sign-off had not ended when the record was
+written, and its DRC is not known. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

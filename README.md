@@ -21,7 +21,11 @@ that aims at the register pairs between the levels. One own check still
 fails. Flat timing of both netlists passes every mode and corner, but its
 bad case `slow_grant_wire` does not fail (`signoff/pending`). Run 12 is a restart: the partition and the top up to
 its scan stage are run 11's, made from an empty build on inputs that 4e2f1c8
-leaves unchanged. Of the project's other own checks, the
+leaves unchanged. Run 13 is one `make signoff` from an empty build of
+dd3aa64 (`runs/13_clean_run.rst`). Its partition passes `signoff run` with
+the same figures, and its top read run 12's figures in the ECO stage, but
+the top's sign-off and the own checks on the top's layout had not ended
+when its record was written. Of the project's other own checks, the
 floorplan check, the SLVT count, the scan shift of both levels, the
 four-state runs on RTL and on both final netlists and the idle-power check
 pass on run 12's layouts. Release 1.0 is commit 4e2f1c8
@@ -107,10 +111,12 @@ surviving mutants are described in `tb/README.md`.
   design had no clock in shift mode. The check now disconnects the gates'
   SE in that mode only, and stops when a register clock pin lacks either
   clock edge (bad case `gates_held_open`).
-- Run 12 rebuilt the top from its clock tree in a copy of run 11's build,
-  so no single `make signoff` from an empty build has yet made these
-  layouts. The partition's stages and the top's up to scan have the same
-  inputs under 4e2f1c8 as in run 11.
+- No single `make signoff` from an empty build has yet been seen to end
+  with both verdicts and every own check. Run 13 (dd3aa64) rebuilt both
+  levels from synthesis, and its partition passes `signoff run`, but the
+  top's sign-off and the own checks on the top had not ended when its
+  record was written (`runs/13_clean_run.rst`). Run 12 rebuilt the top from
+  its clock tree in a copy of run 11's build.
 - The top's ECO stage swaps cell flavours and trims the clock by flavour,
   but it has no incremental route that converges in minutes. Measured on
   run 10's partition, every early pass of the detailed router builds and
