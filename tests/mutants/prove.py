@@ -60,6 +60,9 @@ EQUIV_PROOFS = {
 # Proofs on a miter that holds the real module and a patched copy of it side
 # by side, in two clock domains. The copy's modules are renamed with the
 # prefix mutant_. The props file is the top, and a define picks its part.
+# pacer_request_bound has no copy. It proves, on the ring head alone, the
+# bound on pacer requests that pacer_write_back assumes. Its bad cases need
+# about 320 steps from power-up to reach a request.
 MITER_PROOFS = {
     "ring_clear_settle": dict(
         patch="m007_ring_clear_request_sync.patch", props="ring_clear_sync.sv",
@@ -69,6 +72,11 @@ MITER_PROOFS = {
         patch="m007_ring_clear_request_sync.patch", props="ring_clear_sync.sv",
         files=["rtl/fgdmx_sync_bit.sv", "rtl/fgdmx_reset_sync.sv", "rtl/fgdmx_ring_node.sv"],
         top="ring_clear_sync_miter", defines=["PINS"], mode="prove", depth=8),
+    "pacer_request_bound": dict(
+        patch=None, props="pacer_request_bound.sv",
+        files=["rtl/fgdmx_sync_bit.sv", "rtl/fgdmx_reset_sync.sv", "rtl/fgdmx_ring_node.sv", "rtl/fgdmx_ring_head.sv"],
+        top="pacer_request_bound", defines=[], mode="prove", depth=100,
+        cut=["w:u_head.sweep_index"], bad=dict(defines=[], depth=360)),
 }
 
 # Mutant 107 on the pacer. COUNT and ZERO are proofs of the real pacer alone
@@ -107,6 +115,8 @@ BAD_CASES = {
     "bad_count_in_write_cycle": "pacer_count",
     "bad_config_enable_flipped": "pacer_write_back",
     "bad_tree_leaf_drops_child": "pacer_count_zero",
+    "bad_ring_clear_one_stage": "pacer_request_bound",
+    "bad_request_bound_eight": "pacer_request_bound",
 }
 
 
@@ -243,6 +253,8 @@ def prepare_miter(name, proof, patch, work):
         f"read_slang{defines} " + " ".join(path.name for path in files) + f" --top {proof['top']}",
         f"hierarchy -top {proof['top']}",
         "proc",
+        # a cut wire is driven freely, and must exist
+        *[line for cut in proof.get("cut", []) for line in (f"select -assert-count 1 {cut}", f"cutpoint {cut}")],
         # the step registers become flops of the solver's clock, or the
         # clocks of the miter would not advance in every step
         f"select -assert-count {proof.get('steps', 3)} {steps}",
