@@ -14,10 +14,10 @@ since then, and the six are the same. None of them is
 caught by a bench run, and the bench was not changed for them. Five are shown
 by proof to change no output, or only data that the interface leaves
 undefined. The sixth, mutant 107, is shown by proof to change no output of the
-pacer in functional mode, under an assumption on how soon a request to the
-pacer can be dropped. That assumption is read from the RTL of the ring node
-and the specification's clocks, and it is not proved. Mutant 107 also gave no
-difference at any pin when run side by side with the real design.
+pacer in functional mode, under a bound on how soon a request to the pacer can
+be dropped. A separate proof shows that bound on the ring head with the
+specification's two clocks. Mutant 107 also gave no difference at any pin when
+run side by side with the real design.
 
 | Mutant | Change | Verdict | Check |
 |---|---|---|---|
@@ -26,7 +26,7 @@ difference at any pin when run side by side with the real design.
 | 28 | ones flag of a byte of `DROP1` not set when the byte wraps to `0xff` | equivalent | proofs `drop_carry_byte1`, `drop_carry_byte2` |
 | 94 | `u_pacer.grant_client` loaded while no grant is valid | equivalent | proofs `grant_client`, `grant_pins`, and side-by-side runs |
 | 100 | `u_port3.u_calendar.response_rdata` loaded outside `MERGE` for word accesses | changes only the data of error responses, which the interface leaves undefined | proof `calendar_rdata` |
-| 107 | pacer configuration memory written back in every write cycle | equivalent at the pacer's pins in functional mode, for requests that last at least 7 core cycles or until their response | proofs `pacer_count`, `pacer_count_zero`, `pacer_write_back`, and side-by-side runs |
+| 107 | pacer configuration memory written back in every write cycle | equivalent at the pacer's pins in functional mode, with the specification's two clocks | proofs `pacer_count`, `pacer_count_zero`, `pacer_write_back`, `pacer_request_bound`, and side-by-side runs |
 
 The proofs are run with
 
@@ -36,6 +36,7 @@ which runs SymbiYosys with yices on a copy of the RTL under `--out`, or the
 equivalence passes of Yosys for `grant_pins`. The two proofs of mutant 7 run
 on a two-copy model in two clock domains, each as a bounded check from
 power-up by ABC's `bmc3` and an induction step of smtbmc to the same depth.
+`pacer_request_bound` runs the same way on the ring head alone.
 The three pacer proofs of mutant 107 hold an array, which ABC cannot read, so
 smtbmc does the base case and the induction step there in one run. Their bad
 cases and cover are bounded runs that start from the state a sweep leaves,
@@ -47,7 +48,8 @@ when a bad case is not refuted (a counterexample, or a point left unproven for
 `bad_merge_output_drops_buffer`, `bad_calendar_halves_swapped`,
 `bad_grant_valid_without_active`, `bad_grant_hit_without_valid`,
 `bad_ring_hold_without_clear_request`, `bad_abort_keeps_waiting`,
-`bad_count_in_write_cycle` and `bad_config_enable_flipped` in
+`bad_count_in_write_cycle`, `bad_config_enable_flipped`,
+`bad_ring_clear_one_stage` and `bad_request_bound_eight` in
 `tests/cases/mutants/` breaks the property of one proof.
 `bad_tree_leaf_drops_child` patches the props instead: its tree leaves one
 context out of a leaf's sum, and the lemma `pacer_count_zero` must then fail.
@@ -64,9 +66,12 @@ checks of mutant 107 took 430 of them (`pacer_count` 119 s, `pacer_count_zero`
 58 s), more than twice the 3 minutes set for them in `make ci`. The option
 `--jobs` runs several checks at once. `make ci` runs three at a time, and so
 everything, with the bad case `bad_tree_leaf_drops_child` added, took 190
-seconds beside a layout run at 8 threads, on the commit that added that case. An earlier run on
-commit f59891c took 67 seconds for everything before mutant 107, of which the
-proofs, cover and bad cases of mutant 7 took 31 seconds in a run of their own.
+seconds beside a layout run at 8 threads, on the commit that added that case.
+On commit 27b9b47, with the three checks of `pacer_request_bound` added,
+`--jobs 2` took 217 seconds for everything beside another layout run. An
+earlier run on commit f59891c took 67 seconds for everything before mutant
+107, of which the proofs, cover and bad cases of mutant 7 took 31 seconds in a
+run of their own.
 
 ### Side-by-side runs
 
@@ -310,10 +315,12 @@ nothing else in flight. There are three ways to get there.
 3. Any other cycle. The two read words are then those of two neighbouring
    contexts, and with `enabled_count` at zero neither is enabled.
 
-A request stays valid until its response, or at least seven core cycles when
-a ring reset drops it, because the clear request leaves the ring side at least
-one ring cycle after the request's toggle. That rules out the first two. The
-third rests on `enabled_count` being exactly the number of enabled contexts.
+A request stays valid until the cycle after its response, until a core reset,
+or for at least seven core cycles when a ring reset drops it, because the clear
+request leaves the ring side at least one ring cycle after the request's
+toggle. The proof `pacer_request_bound` below shows this. That rules out the
+first two. The third rests on `enabled_count` being exactly the number of
+enabled contexts.
 In the side-by-side runs `in_flight` differed in 1,519 samples while
 `gate_enable` never did.
 
@@ -360,10 +367,10 @@ the same accesses. The proof assumes the following of the pacer's inputs.
   mode. With either high the gates are open anyway, but a difference in
   `gate_enable` could take effect once they fall.
 - A request is never raised under reset or the sweep, and its fields hold
-  while it stays, as we read it from the ring node and head.
+  while it stays.
 - A request ends in the cycle after its response, with a core reset, or
   otherwise after at least 7 core cycles. This is the bound of the argument
-  above, and it is not proved.
+  above.
 - Both copies power up alike.
 
 With 6 cycles in place of 7 the proof passes too (one trial run). With 5, a
@@ -415,5 +422,61 @@ its visit, so its answer shows where the pacer stopped.
 | samples with `in_flight` apart, all 17 runs | 1,519 |
 | samples with `gate_enable` apart, all 17 runs | 0 |
 
-The bound on dropped requests is the one step of the argument above that
-neither the proofs nor these runs check in general.
+The shortest dropped request in these runs, 7 core cycles, is exactly the
+bound that `pacer_request_bound` proves below.
+
+### Mutant 107, the request bound
+
+The proof `pacer_request_bound` in `tests/mutants/props/pacer_request_bound.sv`
+shows the three assumptions that `pacer_write_back` makes of its requests on
+`fgdmx_ring_head` with its node, as `pacer_req_*` leave the head. It uses the
+clock model of the mutant 7 proofs. One step is half a core cycle, and a ring
+edge falls between two core edges and comes 8 or 9 core edges after the one
+before. The specification's ring period of 10 ns holds 8.7 core periods of
+1.1448 ns, so any phase of the two clocks gives one of these two counts in
+every ring period. Resets, ring bytes and `pacer_resp_valid` are free inputs
+at every step. Like the mutant 7 proofs, it is a bounded check from power-up
+by ABC's `bmc3` and an induction step of smtbmc, here to 100 steps.
+
+A request rises at the third core edge after the ring side flips its request
+toggle, with `core_ready` high and the handshake idle. A ring reset can drop
+it only through the ring side's clear request, which rises at the next ring
+edge at the earliest and takes two more core edges through its synchronizer.
+With 8 core edges between those two ring edges, the request is high for 7
+core cycles at least. A core reset drops it in a cycle in which the head's
+`reset` is high, and a response in the cycle after. The induction step also
+needs four invariants of the handshake, which the proof asserts with the rest:
+the head's and the node's core resets agree, a sweep leaves the handshake idle
+once the exchange is over, and while the core side is idle or holds a request,
+no toggle or acknowledge is still on its way through a synchronizer.
+
+The model differs from the design in these points.
+
+- The head's sweep counter is cut, so the sweep may end at any time after its
+  first 128 cycles, where the real one takes 2,048. A bounded run then
+  reaches a request in about 300 steps. A sweep that ends before the reset
+  exchange is over lets a second core reset meet the end of the first
+  exchange. The ring side can then take a request while the core is not
+  ready, and a later ring reset drops it at once. Without the 128 cycles, a
+  bounded run finds such a trace at step 180.
+- Both resets are asserted at power-up. With the ring side's flops free at
+  power-up, an invariant fails at step 9, and we did not check whether the
+  bound itself holds then.
+- No metastability is modelled. A first stage that resolves late at the
+  request toggle acts as if the toggle came after that core edge. That needs
+  the toggle close before a core edge, and then 9 core edges follow before
+  the next ring edge, so 8 remain and the bound holds.
+- A ring clock slower than 9 core periods is outside the model.
+
+The figures below are from the run of all checks on commit 27b9b47 with
+`--jobs 2`, beside a layout run.
+
+| Check | Result | Time |
+|---|---|---|
+| `pacer_request_bound` | no failure to 100 steps, induction passed | 13 s (5 s bounded, 8 s induction) |
+| `bad_request_bound_eight`, the bound raised to 8 | fails at step 313, a request dropped by a ring reset after exactly 7 cycles | 54 s |
+| `bad_ring_clear_one_stage`, the ring clear request taken into the core through one flop | fails at step 311, a request dropped after 6 cycles | 46 s |
+
+The bad cases are bounded runs to 360 steps. The first shows that 7 is
+exactly the bound that the RTL gives, and that the proof reaches a request
+dropped by a ring reset.
