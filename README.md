@@ -128,13 +128,13 @@ surviving mutants are described in `tb/README.md`.
   of runs 09 and 10 is fixed in 331ae00 (it kept path ends across a timing
   update); in runs 11 and 12 it had nothing to swap.
 - Mutant 107 of the top's draw is proved to change no output of the pacer
-  in functional mode only under an assumed bound: a request to the pacer
-  that a ring reset drops must have lasted at least 7 core cycles (the
-  proof needs 6). The bound is argued from the ring node's handshake and
-  the specification's clocks, not proved. The proof also rests on a
-  hand-read step between its two counting proofs (`tb/README.md`). Its
-  checks add about 7 minutes to the proofs in `make ci`, where 3 were
-  set.
+  in functional mode under a bound: a request to the pacer that a ring
+  reset drops has lasted at least 7 core cycles (the proof needs 6). The
+  bound is proved on the ring head for the specification's two clocks, with
+  both resets asserted at power-up and no metastability modelled. The proof
+  also rests on a hand-read step between its two counting proofs
+  (`tb/README.md`). Its checks add about 7 minutes to the proofs in
+  `make ci`, where 3 were set.
   Mutants 7, 11, 28, 94 and 100 are proved to change no output that the
   interface defines. The proof of mutant 7 assumes the specification's two
   clock periods and models no metastability.
