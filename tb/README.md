@@ -67,7 +67,7 @@ checks of mutant 107 took 430 of them (`pacer_count` 119 s, `pacer_count_zero`
 `--jobs` runs several checks at once. `make ci` runs three at a time, and so
 everything, with the bad case `bad_tree_leaf_drops_child` added, took 190
 seconds beside a layout run at 8 threads, on the commit that added that case.
-On commit 27b9b47, with the three checks of `pacer_request_bound` added,
+On commit b712ca4, with the three checks of `pacer_request_bound` added,
 `--jobs 2` took 217 seconds for everything beside another layout run. An
 earlier run on commit f59891c took 67 seconds for everything before mutant
 107, of which the proofs, cover and bad cases of mutant 7 took 31 seconds in a
@@ -468,7 +468,7 @@ The model differs from the design in these points.
   the next ring edge, so 8 remain and the bound holds.
 - A ring clock slower than 9 core periods is outside the model.
 
-The figures below are from the run of all checks on commit 27b9b47 with
+The figures below are from the run of all checks on commit b712ca4 with
 `--jobs 2`, beside a layout run.
 
 | Check | Result | Time |
