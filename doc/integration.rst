@@ -262,6 +262,11 @@ Reset                  Width to be sure of effect    Effect of this reset alone
                                                      normally. Traffic is not touched.
 =====================  ============================  ==========================================
 
+At power-up both resets must be asserted, with both clocks
+running, for at least the widths above. The ring nodes are not cleared
+otherwise, and the proof of the pacer's request bound (``tb/README.md``)
+assumes it.
+
 A shorter pulse may or may not take effect. A reset that either side of a
 ring node sees clears both sides, so no request is carried out twice. Scan
 flops have no reset of their own, so the logic uses synchronous resets and

@@ -110,3 +110,10 @@ What failed or went unchecked
   figures of ``signoff/pending``.
 - So the clean run that the sign-off plan asks for is not yet complete,
   and the design is not signed off.
+
+After this record was committed, the run ended at 15:31 UTC with
+``SIGNOFF PASS fgdmx_top: 30 passed`` (setup +21.5 ps, hold +7.5 ps) and
+every own check passing, apart from the flat-timing bad case
+``slow_grant_wire``, so it exited with status 2. Its build folder and logs
+were lost with the machine before they could be copied into this record,
+so run 14 (``14_clean_run.rst``) repeats the run and stands as the record.

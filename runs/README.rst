@@ -31,6 +31,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 12   4e2f1c8  fgdmx_top   signoff       +21.5      0        +7.5     0         0      4,728
 13   dd3aa64  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 13   dd3aa64  fgdmx_top   finish        +21.5      0        +7.5     0         n/a    4,728
+14   6de4298  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
+14   6de4298  fgdmx_top   signoff       +21.5      0        +7.5     0         0      4,728
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -51,7 +53,10 @@ pass signoff run and its release bars. Run 13 is one make
 signoff from an empty build of dd3aa64. Its partition is signed off by
 signoff run; its top row is the finish stage's own timing report on its
 extraction, since the top's sign-off had not ended when the record was
-written, and its DRC is not known. From run 04 on, WNS and hold are
+written, and its DRC is not known. Run 14 is one make signoff from an
+empty build of 6de4298, with both levels signed off by signoff run and
+every own check passing except the flat-timing check's bad case
+slow_grant_wire; its figures are run 12's. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

@@ -12,26 +12,21 @@ partition `fgdmx_port` is hardened once and placed four times in the top
 
 ![Routed top level, run 12](runs/img/12_fgdmx_top_final.png)
 
-The design is **not signed off**. Both levels pass every check of `signoff
-run` on the layouts of run 12 (`runs/12_clock_pairs.rst`, commit 4e2f1c8),
-and so does the project's check of clock skew between the levels, which run
-11 missed: run 12 rebuilt the top from its clock tree with a balance step
-that leaves the top's free tree early rather than late and an ECO clock trim
-that aims at the register pairs between the levels. One own check still
-fails. Flat timing of both netlists passes every mode and corner, but its
-bad case `slow_grant_wire` does not fail (`signoff/pending`). Run 12 is a restart: the partition and the top up to
-its scan stage are run 11's, made from an empty build on inputs that 4e2f1c8
-leaves unchanged. Run 13 is one `make signoff` from an empty build of
-dd3aa64 (`runs/13_clean_run.rst`). Its partition passes `signoff run` with
-the same figures, and its top read run 12's figures in the ECO stage, but
-the top's sign-off and the own checks on the top's layout had not ended
-when its record was written. Of the project's other own checks, the
-floorplan check, the SLVT count, the scan shift of both levels, the
-four-state runs on RTL and on both final netlists and the idle-power check
-pass on run 12's layouts. Release 1.0 is commit 4e2f1c8
-(`runs/release_1.0.rst`): both levels pass `signoff run --release`, and the
-release states the flat-timing miss of that time (shift/FF -0.7 ps). The hand-off views come from run 12's
-routed databases (`make handoff`, `doc/integration.rst`).
+The design is **not signed off**, for one own check. Run 14 is one `make
+signoff` from an empty build of commit 6de4298 (`runs/14_clean_run.rst`,
+145 minutes on 15 cores). Both levels pass every check of `signoff run`
+there, and every own check passes on that run's layouts: the floorplan
+check, the SLVT count, the scan shift of both levels, the four-state runs
+on RTL and on both final netlists, idle power, the clock skew between the
+levels and flat timing of both netlists in every mode and corner, each with
+its bad cases failing, except one. The flat-timing check's bad case
+`slow_grant_wire` does not fail (`signoff/pending`), so `make signoff` ends
+with an error. The layouts and figures of run 14 are those of run 12
+(`runs/12_clock_pairs.rst`, commit 4e2f1c8) to the digit, and so are its
+pictures. Release 1.0 is commit 4e2f1c8 (`runs/release_1.0.rst`): both
+levels pass `signoff run --release`, and the release states the
+flat-timing miss of that time (shift/FF -0.7 ps). The hand-off views come
+from run 12's routed databases (`make handoff`, `doc/integration.rst`).
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: the ring node's
@@ -55,26 +50,28 @@ run 07 is cd47cf1
 (RTL 3d27555; its partition is run 06's), run 09 is 7fa1a2c (present RTL,
 layouts of the second `make signoff` of that run), run 11 is 331ae00
 (present RTL) and run 12 is 4e2f1c8, whose top was rebuilt from its clock
-tree on run 11's partition and placement. The partitions of runs 09 to 12
-are the same layout with the same figures.
+tree on run 11's partition and placement. Run 14 is 6de4298, one `make
+signoff` from an empty build, and gave run 12's figures in every row that
+names both. The partitions of runs 09 to 14 are the same layout with the
+same figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +21.5 ps, hold +7.5 ps (FF); both levels pass `signoff run` | 12 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +150.7 / +23.8 ps (setup / hold at SS); crossings pass at both levels | 12 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +21.5 ps, hold +7.5 ps (FF); both levels pass `signoff run` | 12, 14 |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +150.7 / +23.8 ps (setup / hold at SS); crossings pass at both levels | 12, 14 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
 | Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
 | Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 12 |
-| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 43.9 ps (run 11: 51.1 ps; run 09: 0.379 ns at one pin and 59.8 ps) | 12 |
-| Port skew 57.2 ps | partition 24.6 ps, top 27.2 ps (SS); between registers of the two levels, flat, -27.6 to +19.2 ps at SS and -29.2 to +33.5 ps at FF against the project's +-35 ps (run 11: 27 pairs over) | 12 |
-| SLVT instances: zero | 0 in both final netlists (16,122 and 31,555 instances) | 12 |
-| Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.90 of 50.20 mW; SRAM power left out) | 12 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 12 |
-| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 12 |
-| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 12 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 12, 14 |
+| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 43.9 ps (run 11: 51.1 ps; run 09: 0.379 ns at one pin and 59.8 ps) | 12, 14 |
+| Port skew 57.2 ps | partition 24.6 ps, top 27.2 ps (SS); between registers of the two levels, flat, -27.6 to +19.2 ps at SS and -29.2 to +33.5 ps at FF against the project's +-35 ps (run 11: 27 pairs over) | 12, 14 |
+| SLVT instances: zero | 0 in both final netlists (16,122 and 31,555 instances) | 12, 14 |
+| Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.90 of 50.20 mW; SRAM power left out) | 12, 14 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 12, 14 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 12, 14 |
+| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 12, 14 |
 
 ## Using it
 
@@ -102,7 +99,7 @@ surviving mutants are described in `tb/README.md`.
 ## Open items
 
 - Flat timing of both netlists (`make check-flat`) passes every mode and
-  corner on run 12's layouts (shift/FF hold +4.8 ps), but its bad case
+  corner on run 14's layouts (shift/FF hold +4.8 ps), but its bad case
   `slow_grant_wire` does not fail, a listed miss since run 08: the net it
   scales at port 2's grant pin is a 1 fF stub, so fifty times it leaves
   slack (`signoff/pending`). Shift mode read -0.7 ps at FF until the check
@@ -111,22 +108,18 @@ surviving mutants are described in `tb/README.md`.
   design had no clock in shift mode. The check now disconnects the gates'
   SE in that mode only, and stops when a register clock pin lacks either
   clock edge (bad case `gates_held_open`).
-- No single `make signoff` from an empty build has yet been seen to end
-  with both verdicts and every own check. Run 13 (dd3aa64) rebuilt both
-  levels from synthesis, and its partition passes `signoff run`, but the
-  top's sign-off and the own checks on the top had not ended when its
-  record was written (`runs/13_clean_run.rst`). Run 12 rebuilt the top from
-  its clock tree in a copy of run 11's build.
 - The top's ECO stage swaps cell flavours and trims the clock by flavour,
-  but it has no incremental route that converges in minutes. Measured on
-  run 10's partition, every early pass of the detailed router builds and
-  checks every tile of the die however few nets are open (13 to 18 minutes
-  a pass at 4 threads for 8 changed nets), keeping the stored pin access
-  saves only 3 to 4 minutes and stops on a master new to the level
-  (DRT-0218), and no option of the router limits a pass to the changed
-  nets' tiles (`runs/10_clean_run.rst`). The flavour-swap session's crash
-  of runs 09 and 10 is fixed in 331ae00 (it kept path ends across a timing
-  update); in runs 11 and 12 it had nothing to swap.
+  but it has no incremental route that converges in minutes. The first
+  pass of an incremental route builds and checks every region of the die,
+  as a full route's first pass does (14.6 minutes on the top at 8
+  threads in run 14). On run 14's partition, a round of 398 changed cells
+  routed with the untouched nets kept stopped on pins of unchanged flops
+  (DRT-1231) and then stayed at 149 markers, and ripping the nets near the
+  changed cells as well left 6,410 markers after the first pass, where
+  routing every net again took 15.3 minutes to 0 markers
+  (`runs/14_clean_run.rst`; earlier trials in `runs/10_clean_run.rst`).
+  The flavour-swap session's crash of runs 09 and 10 is fixed in 331ae00;
+  in runs 11 to 14 it had nothing to swap.
 - Mutant 107 of the top's draw is proved to change no output of the pacer
   in functional mode under a bound: a request to the pacer that a ring
   reset drops has lasted at least 7 core cycles (the proof needs 6). The
@@ -134,7 +127,8 @@ surviving mutants are described in `tb/README.md`.
   both resets asserted at power-up and no metastability modelled. The proof
   also rests on a hand-read step between its two counting proofs
   (`tb/README.md`). Its checks add about 7 minutes to the proofs in
-  `make ci`, where 3 were set.
+  `make ci`, where 3 were set. The integration notes now state that both
+  resets are asserted at power-up, as the bound's proof assumes.
   Mutants 7, 11, 28, 94 and 100 are proved to change no output that the
   interface defines. The proof of mutant 7 assumes the specification's two
   clock periods and models no metastability.
