@@ -69,7 +69,7 @@ BACK_END_TCL := flow/scripts/corners.tcl flow/scripts/corner_report.tcl
 
 .PHONY: platform place final signoff own-checks \
   synth-port floorplan-port pdn-port place-port scan-port cts-port route-port eco-port finish-port abstract-port \
-  synth-top floorplan-top pdn-top place-top scan-top cts-top route-top eco-top finish-top abstract-top
+  synth-top floorplan-top pdn-top place-top scan-top cts-top route-top eco-top finish-top abstract-top eco-round-top
 
 place: place-port place-top
 final: finish-port finish-top
@@ -259,6 +259,21 @@ signoff:
 	done; \
 	exit $$status
 
+
+# One ECO round on the routed top, outside make signoff: repair to a hold
+# margin of ECO_HOLD_MARGIN_PS, then route the changed nets with every other
+# net kept (runs/14_clean_run.rst). It works on a copy in build/fgdmx_top_eco
+# and leaves the top's own stages alone.
+ECO_HOLD_MARGIN_PS ?= 9
+TOP_ECO := $(BUILD)/fgdmx_top_eco
+
+eco-round-top: eco-top
+	@mkdir -p $(TOP_ECO)
+	@$(STAGE) $(TOP_ECO)/7_eco.odb $(TOP_ECO)/logs/7_eco.log \
+	  $(TOP)/7_eco.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
+	  flow/scripts/7_eco_extract.tcl \
+	  -- env $(TOP_ENV) BUILD_DIR=$(TOP_ECO) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUNDS=1 ECO_REROUTE=touched \
+	  bash -c "cp $(TOP)/7_eco.odb $(TOP_ECO)/7_route.odb && $(OPENROAD_TOP) flow/scripts/7_eco.tcl"
 
 # Views of the routed top, as for the partition
 abstract-top: finish-top

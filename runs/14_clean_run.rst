@@ -105,9 +105,10 @@ four-state netlist runs        fail at both levels                  pass at both
 top margins                    worst slew 319.3 ps (limit 320),     worst slew 292.3 ps, port skew
                                port skew 52.8 ps (limit 57.2),      27.2 ps, setup +21.5 ps
                                setup +11.9 ps
-top ECO route                  577,195 markers after 11 minutes     extraction in its own session; no
-                               (extraction in the ECO session)      incremental route that converges
-                                                                    (below)
+top ECO route                  577,195 markers after 11 minutes     extraction in its own session;
+                               (extraction in the ECO session)      ``make eco-round-top`` routes 213
+                                                                    changed nets to 0 markers in 34
+                                                                    minutes (below), not in minutes
 surviving mutants              six, not explained                   7, 11, 28, 94, 100 proved; 107
                                                                     proved at the pacer's pins, its
                                                                     request bound now proved too
@@ -187,6 +188,74 @@ wire or a V1 via within 0.1 um of a changed cell. The first pass then left
 route's, so that trial was stopped. A round of this size is therefore no
 faster incrementally, and no attempt reached zero markers.
 
+A round on the top
+~~~~~~~~~~~~~~~~~~
+
+We ran one round on a copy of run 14's top after its ECO stage, with the
+hold margin raised from 6 to 9 ps so that the round has work. It ran from a
+scratch copy of ``flow/scripts/7_eco.tcl`` that only adds the comparison of
+kept wires below, at 8 threads with nothing else on the machine. The same
+round with the committed script is the new target ``make eco-round-top``
+(``ECO_HOLD_MARGIN_PS=9``). That target was started once in run 14's build,
+where it found every earlier stage up to date and reached the router's
+first pass, and was then stopped to free the machine for the sign-off run
+below, so it has not been seen to end.
+
+
+::
+
+   before: setup 18.3 ps, hold 8.0 ps, slew 292.3 ps (limit 320.0, 0 pins over), 0 pins over capacitance, clock slew at TT 43.9 ps
+   round 1: 108 new or resized cells, 213 nets routed again
+   round 1: routed (touched nets) in 34.1 min
+   round 1: 65 of 32787 nets that kept their wires were changed by the router
+   after round 1: setup 18.2 ps, hold 12.0 ps, slew 255.0 ps (limit 320.0, 0 pins over), 0 pins over capacitance, clock slew at TT 43.9 ps
+   round 1: 0 router markers, 35.4 min
+
+=====================  ============================  ===============
+Figure                 Before (run 14's ECO stage)   After the round
+=====================  ============================  ===============
+setup, worst corner    +18.3 ps                      +18.2 ps
+hold, worst corner     +8.0 ps                       +12.0 ps
+worst slew             292.3 ps                      255.0 ps
+router markers         0                             0
+=====================  ============================  ===============
+
+The router's passes took 0.8 minutes for pin access, then 15.1 and 15.8
+minutes for its first two passes over the die (569 and 154 markers), and
+1.0 and 1.1 minutes for the next two (150 and 0), 26 GB at most. So the
+route of 213 nets converges on the top, but in 34 minutes against the full
+route's 47, because two of its passes visit the whole die. We did not look
+at the 65 changed nets one by one. The repair passes may rip up any net
+that a marker names.
+
+The round's database was then finished by ``flow/scripts/8_finish.tcl``
+in a copy of run 14's build and judged by ``signoff run -D
+build=COPY signoff/fgdmx_top.toml`` against run 14's partition run:
+
+::
+
+   SIGNOFF PASS fgdmx_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+=========================  ==================  ===========================
+``signoff run``            Run 14's top        After ``make eco-round-top``
+=========================  ==================  ===========================
+setup slack SS (func)      +21.5 ps            +17.8 ps
+hold slack FF (func)       +7.5 ps             +12.0 ps
+hold slack TT (func)       +14.3 ps            +18.9 ps
+setup slack SS (shift)     +150.7 ps           +140.4 ps
+port skew at SS            27.2 ps             27.5 ps
+placed standard cells      31,549              31,653
+standard-cell area         4,728.3 um2         4,736.1 um2
+DRC violations             0                   0
+=========================  ==================  ===========================
+
+A first judgement from the project's own folder failed ``levels`` and
+``record``, because the run looks for the partition's own run under
+``build/signoff`` of the folder it runs in, and without it the
+partitions' power was missing from ``power_mw``. Run from run 14's clone,
+whose ``build/signoff`` holds the partition's run, every check passed. The
+round stays out of ``make signoff``, and run 14's top remains the record.
+
 What failed or went unchecked
 -----------------------------
 
@@ -194,8 +263,9 @@ What failed or went unchecked
   ``make check-flat`` and ``make signoff`` exit with an error although the
   design passes the check. It stays a listed miss, and the design is not
   signed off.
-- No ECO route of the top was run in this record, and the top's ECO stage
-  still has no incremental route that converges in minutes.
-- The scratch ECO trials above ran beside the sign-off run at 3 and 4
-  threads, on copies of the routed partition, with scripts that were not
-  committed.
+- The top's ECO stage itself still does not route. Its one round of
+  ``make eco-round-top`` converges, in 34 minutes, not in minutes.
+- The scratch ECO trials on the partition ran beside the sign-off run at
+  3 and 4 threads, with scripts that were not committed. ``make
+  eco-round-top`` itself was stopped in the router's first pass, so the
+  top's round figures come from the scratch copy of the ECO script.

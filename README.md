@@ -86,6 +86,7 @@ Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off comman
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
 | `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (about five hours on 15 cores); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make mutant-diff` | the top and copies with the surviving mutants 7, 94 and 107 run side by side from the same stimulus, every output compared in every cycle, with bad cases that must differ (about 8 minutes; `tb/README.md`) |
+| `make eco-round-top` | one ECO round on a copy of the routed top in `build/fgdmx_top_eco`: repair to `ECO_HOLD_MARGIN_PS` (9), then a route of the changed nets that keeps every other net (34 minutes on run 14's top; `runs/14_clean_run.rst`) |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
 | `make handoff` | each level's routed database, GDS, LEF, Liberty and SPEF per corner, netlist, scan chains and stand-alone SDC per mode and corner in `build/handoff`, with a manifest of sizes and checksums (`doc/integration.rst`) |
 | `make reports` | after `make signoff`: SLVT count, idle power beside signoff's power figure, SRAM power estimates and clock arrival per register group, in `build/reports` |
@@ -109,17 +110,18 @@ surviving mutants are described in `tb/README.md`.
   SE in that mode only, and stops when a register clock pin lacks either
   clock edge (bad case `gates_held_open`).
 - The top's ECO stage swaps cell flavours and trims the clock by flavour,
-  but it has no incremental route that converges in minutes. The first
-  pass of an incremental route builds and checks every region of the die,
-  as a full route's first pass does (14.6 minutes on the top at 8
-  threads in run 14). On run 14's partition, a round of 398 changed cells
-  routed with the untouched nets kept stopped on pins of unchanged flops
-  (DRT-1231) and then stayed at 149 markers, and ripping the nets near the
-  changed cells as well left 6,410 markers after the first pass, where
-  routing every net again took 15.3 minutes to 0 markers
-  (`runs/14_clean_run.rst`; earlier trials in `runs/10_clean_run.rst`).
-  The flavour-swap session's crash of runs 09 and 10 is fixed in 331ae00;
-  in runs 11 to 14 it had nothing to swap.
+  and routes nothing. An ECO round with a route of the changed nets only is
+  `make eco-round-top`. On run 14's top it added or resized 108 cells and
+  routed 213 nets to 0 markers, and the result passes `signoff run` with
+  hold at FF up from +7.5 to +12.0 ps and setup at +17.8 ps, but the route
+  took 34 minutes against the full route's 47, because the router's first two
+  passes still visit the whole die (15 minutes each). On run 14's
+  partition, a round of 398 cells routed that way stopped on pins of
+  unchanged flops (DRT-1231) and then stayed at 149 markers, where routing
+  every net again took 15.3 minutes to 0 markers (`runs/14_clean_run.rst`;
+  earlier trials in `runs/10_clean_run.rst`). So no ECO route converges in
+  minutes yet. The flavour-swap session's crash of runs 09 and 10 is fixed
+  in 331ae00; in runs 11 to 14 it had nothing to swap.
 - Mutant 107 of the top's draw is proved to change no output of the pacer
   in functional mode under a bound: a request to the pacer that a ring
   reset drops has lasted at least 7 core cycles (the proof needs 6). The
