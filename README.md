@@ -84,7 +84,7 @@ Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off comman
 |---|---|
 | `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, proofs of the surviving mutants, the partition's flow through placement, four-state runs on both synthesized netlists, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
-| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (about five hours on 15 cores); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (145 minutes on 15 cores in run 14, about five hours on the slower machine of runs 11 to 13); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make mutant-diff` | the top and copies with the surviving mutants 7, 94 and 107 run side by side from the same stimulus, every output compared in every cycle, with bad cases that must differ (about 8 minutes; `tb/README.md`) |
 | `make eco-round-top` | one ECO round on a copy of the routed top in `build/fgdmx_top_eco`: repair to `ECO_HOLD_MARGIN_PS` (9), then a route of the changed nets that keeps every other net (34 minutes on run 14's top; `runs/14_clean_run.rst`) |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
