@@ -249,6 +249,10 @@ standard-cell area         4,728.3 um2         4,736.1 um2
 DRC violations             0                   0
 =========================  ==================  ===========================
 
+The finish stage's picture of the round's top is
+``img/14_fgdmx_top_eco_round.png``. Its file differs from run 12's
+picture, but at this size we saw no difference by eye.
+
 A first judgement from the project's own folder failed ``levels`` and
 ``record``, because the run looks for the partition's own run under
 ``build/signoff`` of the folder it runs in, and without it the
