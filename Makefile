@@ -61,8 +61,12 @@ TOP_ENV := $(TOP_MARGINS) CLOCK_WIRE_LAYER=M7 DESIGN=fgdmx_top BUILD_DIR=$(TOP) 
   SDC_FILE=$(SDC_TOP) MACROS="$(TOP_MACROS)" HARD_BLOCKS=fgdmx_port ABSTRACT_DIR=$(PORT)/abstract \
   BLOCK_POWER=$(PORT)/reports/4_place_power_mw.txt DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
-# Timing ECO rounds on the routed databases (flow/scripts/7_eco.tcl)
+# Timing ECO rounds on the routed databases (flow/scripts/7_eco.tcl). The
+# top's flavour swaps alone reach its ECO margin of 6 ps (run 14: +7.5 ps at
+# FF in sign-off); its round then sizes and inserts buffers to 9 ps, which
+# gave +12.0 ps at FF in sign-off on run 14's top.
 ECO_ROUNDS ?= 1
+ECO_HOLD_MARGIN_PS ?= 9
 
 STAGE_TCL := flow/scripts/setup.tcl
 BACK_END_TCL := flow/scripts/corners.tcl flow/scripts/corner_report.tcl
@@ -179,26 +183,30 @@ route-top: cts-top
 	  flow/scripts/route_image.py flow/fgdmx_top/route.tcl \
 	  -- env $(TOP_ENV) $(OPENROAD_TOP) flow/scripts/7_route.tcl
 
-# The top's ECO swaps cell flavours only, which needs no new routing. A
-# round with rerouting did not serve at this size: every net rerouted took
-# over an hour (run 06), and with only the changed nets unrouted each of the
-# router's first three passes still visits the whole die (20 minutes each).
-# Its first session trims the clock, the second repairs slew and hold. The
-# second crashed in the timer after its first hold swap on the tops of runs 09
-# and 10, because it kept path ends across a timing update; it now collects
-# the cells first (7_eco_swap.tcl). A failure there still leaves the database
-# as the trim wrote it and is written into the swap report. The trim reads
-# the register pairs between the levels from the skew check's flat run, so it
-# needs the partition's netlist.
+# The top's ECO stage has four sessions. The first extracts and measures. The
+# second trims the clock and the third swaps cell flavours for slew and hold,
+# which needs no new routing. The third crashed in the timer after its first
+# hold swap on the tops of runs 09 and 10, because it kept path ends across a
+# timing update; it now collects the cells first (7_eco_swap.tcl). A failure
+# there still leaves the database as the trim wrote it and is written into
+# the swap report. The trim reads the register pairs between the levels from
+# the skew check's flat run, so it needs the partition's netlist. The fourth
+# is a round of sizing and buffer insertion to a hold margin of
+# ECO_HOLD_MARGIN_PS, whose changed nets are routed with every other net's
+# wires kept (7_eco.tcl, route_kept_wires); it runs only where the swapped
+# database misses that margin or any other target.
 eco-top: route-top finish-port
 	@$(STAGE) $(TOP)/7_eco.odb $(TOP)/logs/7_eco.log \
 	  $(TOP)/7_route.odb $(SDC_TOP) $(PORT)/abstract $(PORT)/8_final.v $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
-	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_swap.tcl flow/scripts/clock_trim.tcl \
+	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_route.tcl flow/scripts/7_eco_swap.tcl flow/scripts/clock_trim.tcl \
 	  flow/check/port_skew.tcl flow/check/flat_design.tcl \
 	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) ECO_ROUNDS=0 \
 	  bash -c "$(OPENROAD_TOP) flow/scripts/7_eco.tcl && ECO_CLOCK_TRIM=1 $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl \
 	    && { $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl || \
-	      echo \"swap session failed (exit \$$?); database as the clock trim left it\" | tee -a $(TOP)/reports/7_eco_swap.txt; }"
+	      echo \"swap session failed (exit \$$?); database as the clock trim left it\" | tee -a $(TOP)/reports/7_eco_swap.txt; } \
+	    && mv $(TOP)/7_eco.odb $(TOP)/7_eco_swap.odb \
+	    && env HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUNDS=1 ECO_REROUTE=touched ECO_INPUT=$(TOP)/7_eco_swap.odb \
+	      ECO_NAME=7_eco_round $(OPENROAD_TOP) flow/scripts/7_eco.tcl"
 
 finish-top: eco-top finish-port
 	@$(STAGE) $(TOP)/8_final.gds $(TOP)/logs/8_finish.log \
@@ -260,18 +268,18 @@ signoff:
 	exit $$status
 
 
-# One ECO round on the routed top, outside make signoff: repair to a hold
-# margin of ECO_HOLD_MARGIN_PS, then route the changed nets with every other
-# net kept (runs/14_clean_run.rst). It works on a copy in build/fgdmx_top_eco
-# and leaves the top's own stages alone.
-ECO_HOLD_MARGIN_PS ?= 9
+# Another ECO round on the finished ECO stage of the top, outside make
+# signoff, for a later change: repair to a hold margin of ECO_HOLD_MARGIN_PS
+# (make eco-round-top ECO_HOLD_MARGIN_PS=12), then route the changed nets with
+# every other net kept. It works on a copy in build/fgdmx_top_eco and leaves
+# the top's own stages alone.
 TOP_ECO := $(BUILD)/fgdmx_top_eco
 
 eco-round-top: eco-top
 	@mkdir -p $(TOP_ECO)
 	@$(STAGE) $(TOP_ECO)/7_eco.odb $(TOP_ECO)/logs/7_eco.log \
 	  $(TOP)/7_eco.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl \
-	  flow/scripts/7_eco_extract.tcl \
+	  flow/scripts/7_eco_extract.tcl flow/scripts/7_eco_route.tcl \
 	  -- env $(TOP_ENV) BUILD_DIR=$(TOP_ECO) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUNDS=1 ECO_REROUTE=touched \
 	  bash -c "cp $(TOP)/7_eco.odb $(TOP_ECO)/7_route.odb && $(OPENROAD_TOP) flow/scripts/7_eco.tcl"
 

@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set start [clock seconds]
-read_db $out/7_route.odb
+# The routed database to repair, and the name of this session's report and
+# parasitics: by default the route stage's database and 7_eco
+set input [expr { [info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out/7_route.odb" }]
+set eco_name [expr { [info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "7_eco" }]
+read_db $input
 read_corners {ss ff tt}
 set ::clock_tree_built 1
 read_constraints
@@ -15,6 +19,9 @@ set block [ord::get_db_block]
 # keeps the untouched nets stands on that damaged wiring (run 07's round on
 # the top reached 577,195 markers in its first pass).
 set extract_script [file join [file dirname [info script]] 7_eco_extract.tcl]
+# The route that keeps the wires of untouched nets, read only where a round
+# uses it (ECO_REROUTE touched or named)
+set route_script [file join [file dirname [info script]] 7_eco_route.tcl]
 
 proc extract { db spef } {
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init -threads [ord::thread_count] \
@@ -170,8 +177,8 @@ proc nets_in_messages { block log } {
   return [dict values $nets]
 }
 
-extract $out/7_route.odb $out/7_eco_before.spef
-set report $reports/7_eco.txt
+extract $input $out/${eco_name}_before.spef
+set report $reports/$eco_name.txt
 set channel [open $report w]
 fconfigure $channel -buffering line
 set figures [measure]
@@ -281,12 +288,6 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
   puts $channel "round $rounds: $changed new or resized cells, [dict size $touched] nets routed again"
 
   global_route -end_incremental -allow_congestion
-  set fillers {}
-  foreach tag $vt_tags {
-    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
-  }
-  filler_placement $fillers
-  global_connect
 
   # Detailed route
   # ECO_REROUTE=touched keeps the wiring of every net that the round left
@@ -305,8 +306,8 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
   foreach attempt [lrange $attempts [lsearch -exact $attempts $first] end] {
     if { $attempt == "named" } {
       set named {}
-      if { [file exists $reports/7_eco_route_$rounds.log] } {
-        set named [nets_in_messages $block $reports/7_eco_route_$rounds.log]
+      if { [file exists $reports/${eco_name}_route_$rounds.log] } {
+        set named [nets_in_messages $block $reports/${eco_name}_route_$rounds.log]
       }
       if { $named == {} } {
         puts $channel "round $rounds: no net named in the router's messages"
@@ -325,11 +326,22 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
       puts $channel "round $rounds: every net loses its wires and is routed again in its guides"
     }
     set attempt_start [clock seconds]
-    set failed [catch { tee -file $reports/7_eco_route_$rounds.log [list detailed_route \
-      -output_drc $reports/7_eco_drc.rpt -droute_end_iter 20 -verbose 1] } message]
+    file delete $reports/${eco_name}_drc.rpt
+    if { $attempt == "all" } {
+      set failed [catch { tee -file $reports/${eco_name}_route_$rounds.log [list detailed_route \
+        -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter 20 -verbose 1] } message]
+    } else {
+      source $route_script
+      set failed [catch { tee -file $reports/${eco_name}_route_$rounds.log [list route_kept_wires \
+        $reports/${eco_name}_drc.rpt] } message]
+    }
     if { !$failed && ![design_is_routed] } {
       set failed 1
       set message "nets left unrouted"
+    }
+    if { !$failed && $attempt != "all" && [drt::detailed_route_num_drvs] > 0 } {
+      set failed 1
+      set message "[drt::detailed_route_num_drvs] router markers left"
     }
     set minutes [expr { ([clock seconds] - $attempt_start) / 60.0 }]
     if { !$failed } {
@@ -344,8 +356,19 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
     break
   }
 
+  # Filler goes in after the router, which then has about 900,000 fewer
+  # instances to read at the top. Filler cells hold only the M1 rails, which
+  # the power grid's followpins already draw, and threshold-voltage layers.
+  set fillers {}
+  foreach tag $vt_tags {
+    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
   set markers 0
-  set drc [open $reports/7_eco_drc.rpt]
+  set drc [open $reports/${eco_name}_drc.rpt]
   foreach line [split [read $drc] \n] {
     if { [string match "violation type:*" [string trim $line]] } {
       incr markers
@@ -355,7 +378,7 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
 
   write_db $out/7_eco.odb
   set written 1
-  extract $out/7_eco.odb $out/7_eco_after.spef
+  extract $out/7_eco.odb $out/${eco_name}_after.spef
   set figures [measure]
   puts $channel [describe "after round $rounds" $figures]
   puts $channel [format "round %d: %d router markers, %.1f min" $rounds $markers \
@@ -371,5 +394,5 @@ puts [exec cat $report]
 
 # Without a routed round the routed database goes on as it is
 if { !$written } {
-  file copy -force $out/7_route.odb $out/7_eco.odb
+  file copy -force $input $out/7_eco.odb
 }
