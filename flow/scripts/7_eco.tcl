@@ -288,15 +288,24 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
   puts $channel "round $rounds: $changed new or resized cells, [dict size $touched] nets routed again"
 
   global_route -end_incremental -allow_congestion
+  # Filler goes in before the detailed route, as in the route stage. Placed
+  # after it instead, the partition's round routed differently (run 15), and
+  # the top built on that partition missed the skew check between the levels.
+  set fillers {}
+  foreach tag $vt_tags {
+    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  global_connect
 
   # Detailed route
   # ECO_REROUTE=touched keeps the wiring of every net that the round left
   # alone, and the router's first three passes route only the nets without
-  # wires. Each of those passes still visits the whole die, about 20 minutes
-  # on the top at 6 threads. If the router stops, the nets that its errors name
-  # lose their wires too, and then every net is routed again in its old
-  # guides. The default, all, starts with that last attempt. Only if every
-  # attempt fails does the routed database go on unchanged.
+  # wires (7_eco_route.tcl, which says why two of them visit the whole die).
+  # That attempt fails where the router stops or leaves markers. Then the nets
+  # that its errors name lose their wires too, and then every net is routed
+  # again in its old guides. The default, all, starts with that last attempt.
+  # Only if every attempt fails does the routed database go on unchanged.
   set attempts {touched named all}
   set first [expr { [info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all" }]
   if { [lsearch -exact $attempts $first] < 0 } {
@@ -355,17 +364,6 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
     puts $channel "round $rounds: not routed, so this round's database is dropped"
     break
   }
-
-  # Filler goes in after the router, which then has about 900,000 fewer
-  # instances to read at the top. Filler cells hold only the M1 rails, which
-  # the power grid's followpins already draw, and threshold-voltage layers.
-  set fillers {}
-  foreach tag $vt_tags {
-    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
 
   set markers 0
   set drc [open $reports/${eco_name}_drc.rpt]

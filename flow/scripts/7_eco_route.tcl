@@ -2,7 +2,7 @@
 # Where nets have wires, the router itself turns the rip-up of its first
 # three passes into an incremental one, which routes only the nets without
 # wires and keeps every other net. Its first pass still visits every worker
-# of the die however few nets lack wires: 14 minutes on run 14's top at 8
+# of the die however few nets lack wires: 15.1 minutes on run 14's top at 8
 # threads. There it left 569 markers, and with more than 100 the router's
 # next pass visits every worker again (15.8 minutes, down to 154 markers);
 # the passes after it took about a minute each. 141 of the 569 lie on
