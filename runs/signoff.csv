@@ -22,16 +22,16 @@ fgdmx_top,bench_idle_start_ns,5216.07
 fgdmx_top,bench_line_words_per_kcycle,1000
 fgdmx_top,bench_workload_end_ns,194878
 fgdmx_top,bench_workload_start_ns,185506
-fgdmx_top,cell_area_um2,4728.32
+fgdmx_top,cell_area_um2,4736.09
 fgdmx_top,core_area_um2,115966
 fgdmx_top,die_area_um2,119144
 fgdmx_top,excepted_endpoints,640
 fgdmx_top,exceptions,16
-fgdmx_top,hold_slack_ns,0.007539
+fgdmx_top,hold_slack_ns,0.012018
 fgdmx_top,max_delays_ns,1.1448
 fgdmx_top,period_ns,1.1448
-fgdmx_top,power_mw,337.313
-fgdmx_top,setup_slack_ns,0.021502
+fgdmx_top,power_mw,337.315
+fgdmx_top,setup_slack_ns,0.017824
 fgdmx_top,synth_cells,28708
 fgdmx_top,timed_endpoints,28440
-fgdmx_top,wire_length_um,355505
+fgdmx_top,wire_length_um,355383

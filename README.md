@@ -12,19 +12,26 @@ partition `fgdmx_port` is hardened once and placed four times in the top
 
 ![Routed top level, run 12](runs/img/12_fgdmx_top_final.png)
 
-The design is **not signed off**, for one own check. Run 14 is one `make
-signoff` from an empty build of commit 6de4298 (`runs/14_clean_run.rst`,
-145 minutes on 15 cores). Both levels pass every check of `signoff run`
-there, and every own check passes on that run's layouts: the floorplan
-check, the SLVT count, the scan shift of both levels, the four-state runs
-on RTL and on both final netlists, idle power, the clock skew between the
-levels and flat timing of both netlists in every mode and corner, each with
-its bad cases failing, except one. The flat-timing check's bad case
-`slow_grant_wire` does not fail (`signoff/pending`), so `make signoff` ends
-with an error. The layouts and figures of run 14 are those of run 12
-(`runs/12_clock_pairs.rst`, commit 4e2f1c8) to the digit, and so are its
-pictures. Release 1.0 is commit 4e2f1c8 (`runs/release_1.0.rst`): both
-levels pass `signoff run --release`, and the release states the
+The design is **not signed off**, for one own check. Run 14 is the last
+`make signoff` from an empty build (commit 6de4298, `runs/14_clean_run.rst`,
+145 minutes on 15 cores). Since then the top's ECO stage ends with a round
+of sizing and buffer insertion whose changed nets are routed with every
+other net's wires kept. Run 16 is `make signoff` of commit d0ad2e6 in run
+14's build folder (`runs/16_eco_round.rst`): the stages check the content
+of their inputs, so only the partition's ECO stage (whose result was byte
+for byte run 14's), the top's ECO stage and what follows them ran again.
+Both levels pass every check of `signoff run` there, and every own check
+passes on that run's layouts: the floorplan check, the SLVT count, the scan
+shift of both levels, the four-state runs on RTL and on both final
+netlists, idle power, the clock skew between the levels and flat timing of
+both netlists in every mode and corner, each with its bad cases failing,
+except one. The flat-timing check's bad case `slow_grant_wire` does not
+fail (`signoff/pending`), so `make signoff` ends with an error. Run 15, the
+same round from an empty build with the ECO round's filler placed after its
+route, moved the partition's layout slightly, and the top built on it
+failed the skew check between the levels (`runs/15_clean_run.rst`); that
+change is undone. Release 1.0 is commit 4e2f1c8 (`runs/release_1.0.rst`):
+both levels pass `signoff run --release`, and the release states the
 flat-timing miss of that time (shift/FF -0.7 ps). The hand-off views come
 from run 12's routed databases (`make handoff`, `doc/integration.rst`).
 
@@ -57,8 +64,8 @@ same figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +21.5 ps, hold +7.5 ps (FF); both levels pass `signoff run` | 12, 14 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +150.7 / +23.8 ps (setup / hold at SS); crossings pass at both levels | 12, 14 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +17.8 ps, hold +12.0 ps (FF) after the ECO round (run 14: +21.5 and +7.5 ps); both levels pass `signoff run` | 14, 16 |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +140.4 / +29.4 ps (setup / hold at SS); crossings pass at both levels | 14, 16 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
 | Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
@@ -84,9 +91,9 @@ Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off comman
 |---|---|
 | `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, proofs of the surviving mutants, the partition's flow through placement, four-state runs on both synthesized netlists, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
-| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (145 minutes on 15 cores in run 14, about five hours on the slower machine of runs 11 to 13); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (145 minutes on 15 cores in run 14, before the top's ECO round; 188 minutes in run 15 with the round, whose ECO stage took 39 minutes, and router trials beside it); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make mutant-diff` | the top and copies with the surviving mutants 7, 94 and 107 run side by side from the same stimulus, every output compared in every cycle, with bad cases that must differ (about 8 minutes; `tb/README.md`) |
-| `make eco-round-top` | one ECO round on a copy of the routed top in `build/fgdmx_top_eco`: repair to `ECO_HOLD_MARGIN_PS` (9), then a route of the changed nets that keeps every other net (34 minutes on run 14's top; `runs/14_clean_run.rst`) |
+| `make eco-round-top` | a further ECO round on a copy of the top after its ECO stage, in `build/fgdmx_top_eco`: repair to `ECO_HOLD_MARGIN_PS` (9 unless given), then a route of the changed nets that keeps every other net's wires; the top's ECO stage ends with the same round |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
 | `make handoff` | each level's routed database, GDS, LEF, Liberty and SPEF per corner, netlist, scan chains and stand-alone SDC per mode and corner in `build/handoff`, with a manifest of sizes and checksums (`doc/integration.rst`) |
 | `make reports` | after `make signoff`: SLVT count, idle power beside signoff's power figure, SRAM power estimates and clock arrival per register group, in `build/reports` |
@@ -109,19 +116,27 @@ surviving mutants are described in `tb/README.md`.
   design had no clock in shift mode. The check now disconnects the gates'
   SE in that mode only, and stops when a register clock pin lacks either
   clock edge (bad case `gates_held_open`).
-- The top's ECO stage swaps cell flavours and trims the clock by flavour,
-  and routes nothing. An ECO round with a route of the changed nets only is
-  `make eco-round-top`. On run 14's top it added or resized 108 cells and
-  routed 213 nets to 0 markers, and the result passes `signoff run` with
-  hold at FF up from +7.5 to +12.0 ps and setup at +17.8 ps, but the route
-  took 34 minutes against the full route's 47, because the router's first two
-  passes still visit the whole die (15 minutes each). On run 14's
-  partition, a round of 398 cells routed that way stopped on pins of
-  unchanged flops (DRT-1231) and then stayed at 149 markers, where routing
-  every net again took 15.3 minutes to 0 markers (`runs/14_clean_run.rst`;
-  earlier trials in `runs/10_clean_run.rst`). So no ECO route converges in
-  minutes yet. The flavour-swap session's crash of runs 09 and 10 is fixed
-  in 331ae00; in runs 11 to 14 it had nothing to swap.
+- The top's ECO stage now ends with a round of sizing and buffer insertion
+  to a hold margin of 9 ps, routed with every untouched net's wires kept
+  (`flow/scripts/7_eco_route.tcl`). In run 16 it added or resized 108
+  cells and routed 213 nets to 0 markers in 40.3 minutes beside the partition's sign-off (34.1 alone, run 14's trial), and hold at
+  FF in sign-off went from +7.5 to +12.0 ps. That is not minutes: the
+  router's first pass checks every region of the die however few nets lack
+  wires (about 15 minutes at 8 threads), and with more than 100 markers
+  left its second pass does so again (13 to 18 minutes); the passes after
+  that take about a minute each. On run 14's top the first pass left 569
+  markers: 141 on untouched clock nets with the tree's double-spacing rule,
+  which the router's own check on the same wiring does not report, and 266
+  on five nets that the round's slew repair buffered although no pin missed
+  the slew limit (`runs/16_eco_round.rst`). `make eco-round-top` runs a
+  further round on a copy, for later changes. The partition's round still
+  routes every net again (15.3 minutes); on it the kept-wire route stopped
+  on pins of unchanged flops (DRT-1231) and then stayed at 149 markers
+  (`runs/14_clean_run.rst`).
+- Run 15 showed that the skew between the levels depends on where the top's
+  placement lands: a partition whose wiring differed from run 14's by 2 um
+  gave a top with register pairs up to 42.3 ps apart at SS against the
+  check's 35 ps (`runs/15_clean_run.rst`).
 - Mutant 107 of the top's draw is proved to change no output of the pacer
   in functional mode under a bound: a request to the pacer that a ring
   reset drops has lasted at least 7 core cycles (the proof needs 6). The
