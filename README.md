@@ -10,7 +10,7 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 12](runs/img/12_fgdmx_top_final.png)
+![Routed top level, run 16](runs/img/16_fgdmx_top_final.png)
 
 The design is **not signed off**, for one own check. Run 14 is the last
 `make signoff` from an empty build (commit 6de4298, `runs/14_clean_run.rst`,
@@ -59,8 +59,14 @@ layouts of the second `make signoff` of that run), run 11 is 331ae00
 (present RTL) and run 12 is 4e2f1c8, whose top was rebuilt from its clock
 tree on run 11's partition and placement. Run 14 is 6de4298, one `make
 signoff` from an empty build, and gave run 12's figures in every row that
-names both. The partitions of runs 09 to 14 are the same layout with the
-same figures.
+names both. Run 15 is a1d329e moved to 6e6c09c before the top's ECO
+stage; its top failed the skew check and gives no row here. Run 16 is
+d0ad2e6 in run 14's build folder, with the top's ECO round. In rows naming
+14 and 16 the top's figures are run 16's, after the round; rows naming
+only 12 and 14 were not changed by the round's records and keep run 14's
+figures (run 16's own are in `runs/16_eco_round.rst`). The partitions of
+runs 09 to 14 and 16 are the same layout with the same figures; run 15's
+differs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
