@@ -300,9 +300,10 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
 
   # Detailed route
   # ECO_REROUTE=touched keeps the wiring of every net that the round left
-  # alone, and the router's first three passes route only the nets without
-  # wires (7_eco_route.tcl, which says why two of them visit the whole die).
-  # That attempt fails where the router stops or leaves markers. Then the nets
+  # alone: the router's first pass routes only the nets without wires, and
+  # its marker passes follow (7_eco_route.tcl, which says why the kept nets
+  # lose their non-default rule for the route). That attempt fails where the
+  # router stops, leaves markers or redraws a kept net under a rule. Then the nets
   # that its errors name lose their wires too, and then every net is routed
   # again in its old guides. The default, all, starts with that last attempt.
   # Only if every attempt fails does the routed database go on unchanged.
