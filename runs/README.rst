@@ -37,6 +37,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 15   6e6c09c  fgdmx_top   signoff       +7.2       0        +8.4     0         0      4,752
 16   d0ad2e6  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 16   d0ad2e6  fgdmx_top   signoff       +17.8      0        +12.0    0         0      4,736
+17   4e8293a  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
+17   4e8293a  fgdmx_top   signoff       +21.2      0        +11.8    0         0      4,736
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -44,7 +46,9 @@ database finished without the ECO stage and judged by a full signoff run.
 Run 07 rebuilt only the top; its partition is run 06's, signed off again.
 Run 15 started on a1d329e and moved to 6e6c09c before the top's ECO stage.
 Run 16 ran in run 14's build folder and made again only the stages whose
-inputs d0ad2e6 changed.
+inputs d0ad2e6 changed. Run 17 is one make signoff from an empty build of
+4e8293a: both levels signed off by signoff run, every own check passing
+except the flat-timing check's bad case slow_grant_wire.
 Run 08 is one make signoff from an empty build; neither level is signed off
 (partition port skew, top slew). Run 09 is one make signoff from an empty
 build of 32fc80f that stopped in the top's ECO stage, and the same command

@@ -27,11 +27,11 @@ fgdmx_top,core_area_um2,115966
 fgdmx_top,die_area_um2,119144
 fgdmx_top,excepted_endpoints,640
 fgdmx_top,exceptions,16
-fgdmx_top,hold_slack_ns,0.012018
+fgdmx_top,hold_slack_ns,0.011761
 fgdmx_top,max_delays_ns,1.1448
 fgdmx_top,period_ns,1.1448
 fgdmx_top,power_mw,337.315
-fgdmx_top,setup_slack_ns,0.017824
+fgdmx_top,setup_slack_ns,0.021155
 fgdmx_top,synth_cells,28708
 fgdmx_top,timed_endpoints,28440
-fgdmx_top,wire_length_um,355383
+fgdmx_top,wire_length_um,355401

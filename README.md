@@ -10,22 +10,19 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 16](runs/img/16_fgdmx_top_final.png)
+![Routed top level, run 17](runs/img/17_fgdmx_top_final.png)
 
-The design is **not signed off**, for one own check. Run 14 is the last
-`make signoff` from an empty build (commit 6de4298, `runs/14_clean_run.rst`,
-145 minutes on 15 cores). Since then the top's ECO stage ends with a round
+The design is **not signed off**, for one own check. Run 17 is the last
+`make signoff` from an empty build (commit 4e8293a, `runs/17_clean_run.rst`,
+198.5 minutes on 15 cores, 8 threads per level), with the top's ECO round
 of sizing and buffer insertion whose changed nets are routed with every
-other net's wires kept. Run 16 is `make signoff` of commit d0ad2e6 in run
-14's build folder (`runs/16_eco_round.rst`): the stages check the content
-of their inputs, so only the partition's ECO stage (whose result was byte
-for byte run 14's), the top's ECO stage and what follows them ran again.
-Both levels pass every check of `signoff run` there, and every own check
-passes on that run's layouts: the floorplan check, the SLVT count, the scan
-shift of both levels, the four-state runs on RTL and on both final
-netlists, idle power, the clock skew between the levels and flat timing of
-both netlists in every mode and corner, each with its bad cases failing,
-except one. The flat-timing check's bad case `slow_grant_wire` does not
+other net's wires kept. Both levels pass every check of `signoff run`
+there (top setup +21.2 ps at SS, hold +11.8 ps at FF; partition +23.6 and
++10.6 ps), and every own check passes on that run's layouts: the floorplan
+check, the SLVT count, the scan shift of both levels, the four-state runs
+on RTL and on both final netlists, idle power, the clock skew between the
+levels and flat timing of both netlists in every mode and corner, each
+with its bad cases failing, except one. The flat-timing check's bad case `slow_grant_wire` does not
 fail (`signoff/pending`), so `make signoff` ends with an error. Run 15, the
 same round from an empty build with the ECO round's filler placed after its
 route, moved the partition's layout slightly, and the top built on it
@@ -64,7 +61,10 @@ stage; its top failed the skew check and gives no row here. Run 16 is
 d0ad2e6 in run 14's build folder, with the top's ECO round. In rows naming
 14 and 16 the top's figures are run 16's, after the round; rows naming
 only 12 and 14 were not changed by the round's records and keep run 14's
-figures (run 16's own are in `runs/16_eco_round.rst`). The partitions of
+figures (run 16's own are in `runs/16_eco_round.rst`). Run 17 (4e8293a, one `make signoff` from an empty build)
+rebuilt both levels: its partition figures are run 14's, and its top's
+are in `runs/17_clean_run.rst` (setup +21.2 ps, hold +11.8 ps at FF, port skew
+26.8 ps, flat skew SS -27.7 to +19.2 ps, FF -29.8 to +34.0 ps). The partitions of
 runs 09 to 14 and 16 are the same layout with the same figures; run 15's
 differs.
 
@@ -122,23 +122,24 @@ surviving mutants are described in `tb/README.md`.
   design had no clock in shift mode. The check now disconnects the gates'
   SE in that mode only, and stops when a register clock pin lacks either
   clock edge (bad case `gates_held_open`).
-- The top's ECO stage now ends with a round of sizing and buffer insertion
+- The top's ECO stage ends with a round of sizing and buffer insertion
   to a hold margin of 9 ps, routed with every untouched net's wires kept
-  (`flow/scripts/7_eco_route.tcl`). In run 16 it added or resized 108
-  cells and routed 213 nets to 0 markers in 40.3 minutes beside the partition's sign-off (34.1 alone, run 14's trial), and hold at
-  FF in sign-off went from +7.5 to +12.0 ps. That is not minutes: the
-  router's first pass checks every region of the die however few nets lack
-  wires (about 15 minutes at 8 threads), and with more than 100 markers
-  left its second pass does so again (13 to 18 minutes); the passes after
-  that take about a minute each. On run 14's top the first pass left 569
-  markers: 141 on untouched clock nets with the tree's double-spacing rule,
-  which the router's own check on the same wiring does not report, and 266
-  on five nets that the round's slew repair buffered although no pin missed
-  the slew limit (`runs/16_eco_round.rst`). `make eco-round-top` runs a
-  further round on a copy, for later changes. The partition's round still
-  routes every net again (15.3 minutes); on it the kept-wire route stopped
-  on pins of unchanged flops (DRT-1231) and then stayed at 149 markers
-  (`runs/14_clean_run.rst`).
+  (`flow/scripts/7_eco_route.tcl`). The nets that keep their wires lose
+  the clock tree's non-default rule for that route only (with it, the
+  router's first pass flagged hundreds of markers at kept clock wiring that
+  the route stage had left clean; we did not find why), and after its
+  first pass only marker passes run. In run 17 the round added or resized
+  108 cells, routed 213 nets to 0 markers in 30.4 minutes (run 16: 40.3
+  beside other work) and took hold at FF in sign-off from +7.5 to +11.8 ps.
+  That is still not minutes: the first pass checks every region of the die
+  (about 12 to 15 minutes at 8 threads), and with filler placed before the
+  route it left 428 markers, so the first marker pass visited the whole die
+  again (16.7 minutes). On a saved round without filler the same route
+  left 83 markers and ended in 33 s after its first pass
+  (`runs/17_clean_run.rst`); filler after the kept-wire route is the next
+  step, not yet tried on the stage. The partition's round still routes
+  every net again (about 18 minutes); a kept-wire round of it redrew a
+  clock net under its rule and fell back to that.
 - Run 15 showed that the skew between the levels depends on where the top's
   placement lands: a partition whose wiring differed from run 14's by 2 um
   gave a top with register pairs up to 42.3 ps apart at SS against the
