@@ -70,8 +70,8 @@ differs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +17.8 ps, hold +12.0 ps (FF) after the ECO round (run 14: +21.5 and +7.5 ps); both levels pass `signoff run` | 14, 16 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +140.4 / +29.4 ps (setup / hold at SS); crossings pass at both levels | 14, 16 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +21.2 ps, hold +11.8 ps (FF) after the ECO round (run 16: +17.8 and +12.0; run 14: +21.5 and +7.5 ps); both levels pass `signoff run` | 17 (14, 16) |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +140.3 / +29.4 ps (setup / hold at SS); crossings pass at both levels | 17 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
 | Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
@@ -79,10 +79,10 @@ differs.
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
 | Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 12, 14 |
 | Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 43.9 ps (run 11: 51.1 ps; run 09: 0.379 ns at one pin and 59.8 ps) | 12, 14 |
-| Port skew 57.2 ps | partition 24.6 ps, top 27.2 ps (SS); between registers of the two levels, flat, -27.6 to +19.2 ps at SS and -29.2 to +33.5 ps at FF against the project's +-35 ps (run 11: 27 pairs over) | 12, 14 |
-| SLVT instances: zero | 0 in both final netlists (16,122 and 31,555 instances) | 12, 14 |
+| Port skew 57.2 ps | partition 24.6 ps, top 26.8 ps (SS); between registers of the two levels, flat, -27.7 to +19.2 ps at SS and -29.8 to +34.0 ps at FF against the project's +-35 ps (run 11: 27 pairs over) | 17 |
+| SLVT instances: zero | 0 in both final netlists (16,122 and 31,555 instances; 0 again in run 17) | 12, 14, 17 |
 | Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.90 of 50.20 mW; SRAM power left out) | 12, 14 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 12, 14 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 12, 14, 17 |
 | Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 12, 14 |
 | Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 12, 14 |
 
