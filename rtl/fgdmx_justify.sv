@@ -29,6 +29,7 @@ module fgdmx_justify (
   input  logic [8:0]   ctx_req_client,
   input  logic [1:0]   ctx_req_lane,
   input  logic [15:0]  ctx_req_wdata,
+  output logic         ctx_req_ready,
   output logic         ctx_resp_valid,
   output logic [15:0]  ctx_resp_rdata,
 
@@ -70,6 +71,7 @@ module fgdmx_justify (
   logic        writes_c5, writes_c6, writes_c7, writes_c8, writes_c9;
 
   assign take_access = ctx_req_valid & ~access_pending & ~s4_valid & ~sweep;
+  assign ctx_req_ready = take_access;
   assign valid_c4 = s4_valid | take_access;
   assign client_c4 = s4_valid ? s4_client : ctx_req_client;
 

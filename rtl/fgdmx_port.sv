@@ -224,6 +224,7 @@ module fgdmx_port (
   logic [8:0]  ctx_req_client;
   logic [1:0]  ctx_req_lane;
   logic [15:0] ctx_req_wdata;
+  logic        ctx_req_ready;
   logic        ctx_resp_valid;
   logic [15:0] ctx_resp_rdata;
   logic        crc_error;
@@ -246,6 +247,7 @@ module fgdmx_port (
     .ctx_req_client(ctx_req_client),
     .ctx_req_lane(ctx_req_lane),
     .ctx_req_wdata(ctx_req_wdata),
+    .ctx_req_ready(ctx_req_ready),
     .ctx_resp_valid(ctx_resp_valid),
     .ctx_resp_rdata(ctx_resp_rdata),
     .grant_valid(grant_valid_q),
@@ -329,6 +331,7 @@ module fgdmx_port (
     .ctx_req_client(ctx_req_client),
     .ctx_req_lane(ctx_req_lane),
     .ctx_req_wdata(ctx_req_wdata),
+    .ctx_req_ready(ctx_req_ready),
     .ctx_resp_valid(ctx_resp_valid),
     .ctx_resp_rdata(ctx_resp_rdata),
     .busy(registers_busy)

@@ -50,6 +50,7 @@ module fgdmx_port_regs (
   output logic [8:0]   ctx_req_client,
   output logic [1:0]   ctx_req_lane,
   output logic [15:0]  ctx_req_wdata,
+  input  logic         ctx_req_ready,
   input  logic         ctx_resp_valid,
   input  logic [15:0]  ctx_resp_rdata,
 
@@ -262,9 +263,20 @@ module fgdmx_port_regs (
             state <= RELEASE;
           end
         end
+        // A context access waits for a c4 cycle without a slot, which can take
+        // longer than the node's reset exchange. If the node withdraws the
+        // request before the justification stage takes it, we cancel it. Once
+        // taken it ends within five cycles, and every calendar access within
+        // six, while the node keeps its request low for longer than that under
+        // the exchange, two synchronizers each way. So no access outlives it.
         CONTEXT: begin
+          if (ctx_req_ready) begin
+            ctx_req_valid <= 1'b0;
+          end
           if (ctx_resp_valid) begin
             state <= RELEASE;
+          end else if (!core_req_valid && ctx_req_valid && !ctx_req_ready) begin
+            state <= IDLE;
             ctx_req_valid <= 1'b0;
           end
         end
