@@ -240,9 +240,10 @@ crossing is bounded at 1,144.8 ps in both modes.
 Resets
 ------
 
-Each reset is asserted low and asynchronously, and released through a
-two-stage synchronizer in its own domain. The exact cycles are in the
-Musi-FGDMX interface document, section Resets.
+Each reset is asserted low. A two-stage synchronizer in its own domain samples
+it on assertion as well as on release, so a pulse shorter than two cycles of
+that clock may be missed. The exact cycles are in the Musi-FGDMX interface
+document, section Resets.
 
 =====================  ============================  ==========================================
 Reset                  Width to be sure of effect    Effect of this reset alone
@@ -253,7 +254,8 @@ Reset                  Width to be sure of effect    Effect of this reset alone
                                                      No word leaves and no grant is sent until
                                                      then. Every client is removed. An
                                                      outstanding ring request is answered
-                                                     aborted, and the ring keeps working.
+                                                     aborted or done and leaves no effect,
+                                                     and the ring keeps working.
 ``ring_rst_n``         2 ``ring_clk`` cycles         clears the ring nodes only. Packets inside
                        (20 ns)                       a node are lost, and an outstanding request
                                                      is dropped without a response. The first
@@ -267,10 +269,9 @@ running, for at least the widths above. The ring nodes are not cleared
 otherwise, and the proof of the pacer's request bound (``tb/README.md``)
 assumes it.
 
-A shorter pulse may or may not take effect. A reset that either side of a
-ring node sees clears both sides, so no request is carried out twice. Scan
-flops have no reset of their own, so the logic uses synchronous resets and
-the clocks must run during a reset.
+A reset that either side of a ring node sees clears both sides, so no request
+is carried out twice. Scan flops have no reset of their own, so the logic uses
+synchronous resets and the clocks must run during a reset.
 
 Scan
 ----

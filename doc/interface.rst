@@ -172,14 +172,19 @@ that leaves ``ring_out`` therefore has its hop count reduced by 5. Bytes that
 do not belong to a packet begun by ``start`` are ignored, and a packet cut short
 by a new ``start`` is dropped.
 
-Registers in the ring domain (``ID``) are answered in place: the request is
-turned into a response as it passes. A request for a core-domain register is
-removed from the stream, carried out, and answered by a response packet that
-the node sends in the first gap after the request completes. The response keeps
-the request's hop count (0) and address, and its data is the read value or, for
-a write, the data of the request. A node has at most one core request outstanding. A
-request that reaches it while one is outstanding, or while its core domain is in
-reset or in the sweep, is answered in place with status busy and its data
+Requests for the ring-domain register ``ID`` and requests with an unknown
+operation are answered in place, at a busy node too: the request is turned into
+a response as it passes. A read of ``ID`` is answered done, and a write to
+``ID`` or an unknown operation is answered error. A request for any other
+address is removed from the stream, carried out in the core domain, and answered
+by a response packet that the node sends in the first gap after the request
+completes, so every other error comes in such an inserted response. The response
+keeps the request's hop count (0) and address, and its data is the read value
+or, for a write, the data of the request. A node has at most one core request
+outstanding, and a request stays outstanding until the node starts sending its
+response. Any other request for the node that arrives while one is outstanding,
+or while its core domain is in reset or in the sweep, is answered in place with
+status busy and its data
 unchanged. A node delays packets by a fixed number of cycles and keeps their
 order, apart from a response that it inserts. A response is sent only when no
 received packet is waiting, so in an unbroken stream it waits for the first
@@ -232,12 +237,18 @@ Address                       Kind  Content
 0x0000 ``ID``                 RO    0x46470200, ring domain, always answered
 0x0001 ``STATUS``             RO    bit 0 ``locked``, bit 1 active page,
                                     bit 2 page switch pending, bits 25 to 16
-                                    enabled entries in the active page
+                                    enabled entries in the active page.
+                                    Bit 1 reads 0 after a core reset.
 0x0002 ``CONTROL``            RW    bit 0 written 1 requests a page switch,
-                                    and reads 1 until the switch is made
+                                    and reads 1 until the switch is made. A
+                                    requested switch waits however long the
+                                    line is out of lock, and no write
+                                    withdraws it. Writing 0, or 1 while a
+                                    switch is pending, has no effect.
 0x0010 ``DISCARDED``          RO    payload words discarded out of lock
 0x0011 ``CRC_ERRORS``         RO    slots of enabled entries with a bad CRC
-0x0012 ``COUNT_ERRORS``       RO    slots with a good CRC and an illegal count
+0x0012 ``COUNT_ERRORS``       RO    slots of enabled entries with a good CRC
+                                    and an illegal count
 0x0013 ``CREDIT_DROPS``       RO    client words dropped for lack of credit
 0x0015 ``WORDS_OUT``          RO    client words sent on ``word_*``
 0x0016 ``LOCK_LOSSES``        RO    changes from locked to unlocked
@@ -274,9 +285,11 @@ written.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Call edge 1 the first rising edge of the
-clock at which the reset input is high.
+Each reset input is sampled by a two-stage synchronizer in its own domain, on
+assertion as well as on release. A client word, or a byte on ``ring_out``, can
+still be transferred at the first three rising edges of its clock that sample
+its reset input low, and none from the fourth. On release, call edge 1 the
+first rising edge of the clock at which the reset input is high.
 
 After a core reset the aligner has no slot number of its own. The first
 overhead word loads it, so the earliest lock is at the second row. Words before
@@ -290,14 +303,17 @@ pacer contexts. The first line word taken is the one sampled at edge 2,051 of
 ``client<p>_valid`` stay low, no grant is sent, and requests for core registers
 are answered busy. A request whose first byte arrives after the sweep has ended
 is served normally. A core request that is outstanding when the core reset is
-asserted is answered with status aborted. Core reset removes every client, so
+asserted is answered with status aborted, but one that the core domain had
+already carried out may be answered done instead. The reset clears its effect
+either way. Core reset removes every client, so
 after it the ports deliver nothing until clients are provisioned again. The
 ring, and requests for ``ID``, keep working through a core reset.
 
 ``ring_rst_n`` alone clears the ring nodes. Packets inside a node are lost, and
 a request that is outstanding is dropped without a response. Whether a dropped
 write took effect is free, because the core side may already have carried it
-out. Traffic and configuration are not touched. The first ring byte taken is
+out, and a dropped ``PACER_FILL`` may have written any part of its round.
+Traffic and configuration are not touched. The first ring byte taken is
 the one sampled at edge 3 of ``ring_clk``. A request decided by the node at
 edges 3 to 7 may be answered busy while the two sides of its handshake
 acknowledge the reset to each other, and from edge 8 on the node serves core
@@ -343,10 +359,14 @@ Software pacer write and a visit            The write is applied at the
 ``PACER_FILL`` and a single pacer write     The node has one outstanding
                                             request, so they never overlap.
 A request to a busy node                    Answered in place with status
-                                            busy.
-Core reset with a ring request pending      Response with status aborted.
-                                            The reset clears the state, so
-                                            the request leaves no trace.
+                                            busy, unless it is for ``ID`` or
+                                            has an unknown operation.
+Core reset with a ring request pending      Response with status aborted,
+                                            or possibly done if the core
+                                            domain had already carried the
+                                            request out. The reset clears
+                                            the state either way, so the
+                                            request leaves no trace.
 Ring reset with a ring request pending      Request dropped with no
                                             response. Whether it took effect
                                             is free. The next request after

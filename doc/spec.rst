@@ -33,8 +33,9 @@ carried in the overhead (bytes 14 and 15) with its own.
 - In lock, a match clears the miss count and a mismatch increments it. At the
   fifth mismatch in a row the aligner loses lock and loads the carried number.
   The payload of that fifth row is discarded.
-- If 510 core cycles (two row times of 255 cycles) pass without an overhead
-  word, the aligner loses lock. It keeps its slot number.
+- The aligner loses lock when 510 core cycles (two row times of 255 cycles)
+  follow an overhead word without another, so overhead words 510 cycles apart
+  keep lock and words 511 cycles apart do not. It keeps its slot number.
 
 Payload words that arrive out of lock are counted in ``DISCARDED`` and dropped.
 The slot number advances on every payload word, locked or not. Each lock loss
@@ -151,10 +152,11 @@ and each client every 4,096 cycles (one round).
 At a visit of an enabled client whose port is locked, the pacer adds the
 increment to the fraction, adds the integer part of the sum to G (mod 2^14),
 keeps the new fraction and sends G on that port's grant bus. A visit of a
-disabled client, or of a client whose port is out of lock, changes nothing and
-sends nothing. A software write of ``PACER_CONFIG`` is applied at the client's
-next visit before that visit's update. ``PACER_FILL`` applies one value to all
-contexts over the next full round.
+disabled client, or of a client whose port is out of lock, leaves G and the
+fraction as they are and sends nothing. A software write of ``PACER_CONFIG`` is
+applied at the client's next visit, whether its port is locked or not, and
+before that visit's update. ``PACER_FILL`` applies one value to all 2,048
+contexts in visit order, starting at the next visit.
 
 The longest due at one visit is the increment's integer part plus the carry
 from the fraction, at most 4,096 words. With a valid line word in every cycle,
@@ -194,12 +196,12 @@ Clock          Period      Use                                     Mode
 both           10 ns       scan shift                              shift
 =============  ==========  ======================================  ======
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each released through
-a two-stage synchronizer in its own domain. The logic behind them uses
-synchronous resets, because ASAP7 scan flops have none. A core reset alone
-clears the core domain and then sweeps the memories for 2,048 cycles. A ring
-reset alone clears only the ring nodes. The interface document gives the exact
-cycles.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each sampled by a
+two-stage synchronizer in its own domain on assertion as well as on release.
+The logic behind them uses synchronous resets, because ASAP7 scan flops have
+none. A core reset alone clears the core domain and then sweeps the memories
+for 2,048 cycles. A ring reset alone clears only the ring nodes. The interface
+document gives the exact cycles.
 
 A ring node's handshake has a side in each domain, and a short reset pulse can
 be seen by one domain and missed by the other. For example, a 5 ns core reset
@@ -208,9 +210,9 @@ leave the ring side's, and the last request would then run again after the
 sweep. Each side therefore holds its own part of the handshake cleared after a
 reset of its domain until the other side has cleared its part and acknowledged
 it, through a four-phase handshake of two synchronized levels. A reset that
-either domain sees thus clears both sides. A pulse that neither domain sees
-changes nothing, so a reset must be held low for at least two cycles of its
-own domain's clock to be sure of taking effect.
+either domain sees thus clears both sides. A pulse that neither domain's
+synchronizer samples changes nothing, so a reset must be held low for at least
+two cycles of its own domain's clock to be sure of taking effect.
 
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
