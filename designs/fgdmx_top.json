@@ -41,7 +41,7 @@
       "+test=idle+idle_credit",
       "+test=pages+swap",
       "+test=core_reset",
-      "+test=ring_reset+short_reset",
+      "+test=ring_reset+short_reset+ring_drop",
       "+test=lock",
       "+test=credit+fast_client",
       "+test=backpressure",

@@ -108,10 +108,16 @@ that has not been made yet.
      - Each side of the handshake also receives the other domain's
        synchronized reset, so either reset clears the request, the
        acknowledge and the held data together. The node answers busy until
-       both sides are out of reset and idle.
+       both sides are out of reset and idle. A partition's context access
+       that waits for a free cycle is cancelled when the node withdraws its
+       request before the access starts, so no core-domain access outlives
+       the node's reset exchange.
      - ``+test=core_reset``, ``+test=ring_reset`` (each reset alone in
        mid-traffic with a request pending, then a ring access and a line word
-       in the first cycle after the reset ends)
+       in the first cycle after the reset ends), ``+test=ring_drop`` (a ring
+       reset while a context write waits on a full line, then a status read
+       or a calendar write at the first edge after it, and a dropped lane 0
+       write checked in the client's words)
    * - 7
      - A client removed at one page switch and added back later reads a
        residue row that other clients have since overwritten, and sends their

@@ -312,8 +312,10 @@ ring, and requests for ``ID``, keep working through a core reset.
 ``ring_rst_n`` alone clears the ring nodes. Packets inside a node are lost, and
 a request that is outstanding is dropped without a response. Whether a dropped
 write took effect is free, because the core side may already have carried it
-out, and a dropped ``PACER_FILL`` may have written any part of its round.
-Traffic and configuration are not touched. The first ring byte taken is
+out, and a dropped ``PACER_FILL`` may have written any part of its round. A
+dropped request is carried out before the two sides of the handshake have
+acknowledged the reset to each other, or not at all, so nothing of it is left
+for the next request. Traffic and configuration are not touched. The first ring byte taken is
 the one sampled at edge 3 of ``ring_clk``. A request decided by the node at
 edges 3 to 7 may be answered busy while the two sides of its handshake
 acknowledge the reset to each other, and from edge 8 on the node serves core

@@ -128,6 +128,7 @@ package fgdmx_model;
     bit [13:0] float_value;
     realtime   float_sent;
     realtime   float_answered;
+    realtime   float_latest;
     int        float_placed;
 
     // counters
@@ -197,6 +198,7 @@ package fgdmx_model;
       float_value = '0;
       float_sent = 0;
       float_answered = 0;
+      float_latest = 0;
       float_placed = 0;
       discarded = 0;
       crc_errors = 0;
@@ -558,6 +560,7 @@ package fgdmx_model;
       float_value = value;
       float_sent = sent;
       float_answered = 0;
+      float_latest = 0;
       float_placed = 0;
     endfunction
 
@@ -574,6 +577,10 @@ package fgdmx_model;
       if (float_answered != 0 && expected[index].line_time > float_answered + 200.0)
         bench_fail($sformatf("port %0d: lane 0 write of client %0d took effect after its response",
                              port, float_client));
+      // a write that a ring reset dropped shows only in slots before float_latest
+      if (float_latest != 0 && expected[index].line_time > float_latest)
+        bench_fail($sformatf("port %0d: dropped lane 0 write of client %0d took effect at line time %0.3f ns, later than %0.3f ns",
+                             port, float_client, expected[index].line_time, float_latest));
       for (int i = index; i < expected.size(); i++) begin
         if (expected[i].tentative != TENTATIVE_FLOAT)
           continue;

@@ -897,16 +897,20 @@ package fgdmx_tb_bench;
       vif.core_rst_n = 1'b1;
     endtask
 
-    task ring_reset_assert();
+    task ring_reset_assert(input real phase = 3.1);
       @(posedge vif.ring_clk);
-      #3.1;
+      #(phase);
       vif.ring_rst_n = 1'b0;
       ring_cancel();
     endtask
 
-    task ring_reset_release(input int first_byte_edge);
+    // releases at the next falling edge, or after the given time
+    task ring_reset_release(input int first_byte_edge, input real after = -1.0);
       ring_tx_from = first_byte_edge - 1;
-      @(negedge vif.ring_clk);
+      if (after < 0.0)
+        @(negedge vif.ring_clk);
+      else
+        #(after);
       vif.ring_rst_n = 1'b1;
     endtask
 
@@ -2845,6 +2849,250 @@ package fgdmx_tb_bench;
       end
     endtask
 
+    // ------------------------------------------------------------------
+    // A ring reset that drops a context write while it waits in partition 0.
+    // The line has no empty cycle and every entry is enabled, so a context
+    // access waits for an overhead word, up to 238 cycles. Each trial cuts
+    // the write with a reset of two ring cycles and sends the next request
+    // so that its first byte is sampled at edge 3. Half of the writes are
+    // sent at a random line phase, and half just after the phase at which a
+    // context read waits longest, so that the access is still waiting when
+    // the next request arrives.
+
+    // a delay from a ring edge, moved 0.6 ns towards the middle of its range
+    // when base + delay lies within 0.3 ns of a ring edge
+    function real off_edge(real base, real delay, real low, real high);
+      real phase;
+      phase = base + delay - 10.0 * $floor((base + delay) / 10.0);
+      if (phase < 0.3 || phase > 9.7)
+        delay += delay < (low + high) / 2.0 ? 0.6 : -0.6;
+      return delay;
+    endfunction
+
+    function bit float_waiting(int p);
+      foreach (model[p].expected[i])
+        if (model[p].expected[i].tentative == TENTATIVE_FLOAT)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task ring_wait_within(input ring_request r, input real limit, output bit answered);
+      realtime start;
+      start = $realtime;
+      while (!r.done && $realtime - start < limit)
+        #10.0;
+      answered = r.done;
+    endtask
+
+    task test_ring_drop();
+      localparam int BUSY = 100;
+      localparam int PACED = 101;
+      localparam int IDLE = 300;
+      localparam int TRIALS = 64;
+      localparam real ANSWER_NS = 3000.0;
+      // A cut write may take effect only until the two sides of the node's
+      // handshake have acknowledged the reset, which is done by ring edge 8
+      // after the release, so no slot that enters later may show it.
+      localparam real EFFECT_NS = 80.0;
+      ring_request dropped;
+      ring_request next;
+      ring_request back;
+      bit          lane0;
+      bit          calendar;
+      bit          answered;
+      bit [31:0]   data;
+      bit [31:0]   expected;
+      bit [15:0]   entry;
+      bit [15:0]   idle_drops;
+      int          sync;
+      int          longest;
+      int          position;
+      int          slot;
+      int          credit;
+      int          placed;
+      int          early;
+      real         offset;
+      real         width;
+      real         phase;
+      real         offset_low;
+      real         offset_high;
+      realtime     last_byte;
+      realtime     cut;
+      realtime     released;
+      realtime     second_edge;
+      string       what;
+
+      random_state = 64'hd50c4e7a1b2f3968;
+      power_on();
+      for (int p = 1; p < PORTS; p++)
+        gen_run[p] = 1'b0;
+
+      // BUSY has no grant and so no credit, PACED more credit than it uses
+      clear_target(0);
+      for (int s = 0; s < SLOTS; s++)
+        put(0, s, s % 2 == 0 ? BUSY : PACED, 14);
+      gen_exact[0] = 1'b1;
+      add_watch(0, BUSY);
+      add_watch(0, IDLE);
+      program_standby(4'h1);
+      model[0].credit_mode[PACED] = CREDIT_AMPLE;
+      pacer_set(0, PACED, 1'b1, round_increment(14, 150.0));
+      page_switch(4'h1);
+      wait_core(ROW_WORDS);
+      if (model[0].client_drops[BUSY] == 0 || model[0].words_out == 0)
+        bench_fail("ring drop: partition 0 does not carry one starved and one paced client");
+
+      // the line phase at which a context read waits longest
+      sync = 0;
+      longest = 0;
+      for (position = 0; position < ROW_WORDS; position += 16) begin
+        ring_idle_wait();
+        while (gen_position[0] != position)
+          @(posedge vif.core_clk);
+        ring_post(1, OP_READ, REG_CONTEXT + 4 * IDLE + 2, 0, back);
+        ring_wait(back);
+        if (back.status != STATUS_DONE || back.answer != 0)
+          bench_fail($sformatf("ring drop: client %0d lane 2 reads %08h (status %0d), expected 0", IDLE, back.answer,
+                               back.status));
+        if ($rtoi(back.answered - back.sent) > longest) begin
+          longest = $rtoi(back.answered - back.sent);
+          sync = position;
+        end
+      end
+
+      placed = 0;
+      early = 0;
+      idle_drops = model[0].lane_value(IDLE, 2);
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        lane0 = trial % 4 >= 2;
+        calendar = trial % 2 == 1;
+        offset = off_edge(0.0, 80.0 + random(30001) / 1000.0, 80.0, 110.0);
+        phase = offset - 10.0 * $floor(offset / 10.0);
+        width = off_edge(phase, 20.0 + random(3001) / 1000.0, 20.0, 23.0);
+        if (trial == 0 || offset < offset_low)
+          offset_low = offset;
+        if (trial == 0 || offset > offset_high)
+          offset_high = offset;
+        ring_idle_wait();
+        while (float_waiting(0))
+          wait_core(8);
+        wait_core(8 + random(ROW_WORDS));
+        if (trial % 8 >= 4) begin
+          position = (sync + random(32)) % ROW_WORDS;
+          while (gen_position[0] != position)
+            @(posedge vif.core_clk);
+        end
+
+        // the write that the reset cuts
+        if (lane0) begin
+          if (model[0].used[BUSY] != model[0].granted[BUSY])
+            bench_fail($sformatf("ring drop: trial %0d, client %0d has credit before the write", trial, BUSY));
+          credit = 2 + random(5);
+          data = {18'h0, 14'(model[0].granted[BUSY] - credit)};
+          model[0].begin_float(BUSY, data[13:0], $realtime);
+          ring_post(1, OP_WRITE, REG_CONTEXT + 4 * BUSY, data, dropped);
+          what = $sformatf("lane 0 write of client %0d", BUSY);
+        end else begin
+          data = {16'h0000, 8'h5a, 8'(trial)};
+          ring_post(1, OP_WRITE, REG_CONTEXT + 4 * IDLE + 2, data, dropped);
+          what = $sformatf("lane 2 write of client %0d", IDLE);
+        end
+        dropped.retry_busy = 1'b0;
+        while (dropped.sent == 0.0)
+          @(posedge vif.ring_clk);
+
+        // the first byte is on the pins after the edge at sent, so the last
+        // is sampled 80 ns later
+        last_byte = dropped.sent + 80.0;
+        #(last_byte + 10.0 * $floor(offset / 10.0) - 1.0 - $realtime);
+        ring_reset_assert(phase);
+        cut = $realtime;
+        if (!dropped.cancelled) begin
+          early++;
+          if (dropped.status != STATUS_DONE)
+            bench_fail($sformatf("ring drop: trial %0d, the %s answered status %0d before the reset", trial, what,
+                                 dropped.status));
+          if (lane0)
+            model[0].float_answered = dropped.answered;
+        end
+
+        // the next request, first byte sampled at edge 3
+        if (calendar) begin
+          slot = random(SLOTS);
+          entry = make_entry(400 + trial, 1'b1, 1 + random(14));
+          ring_post(1, OP_WRITE, REG_CAL_ENTRY + slot, {16'h0000, entry}, next);
+        end else begin
+          ring_post(1, OP_READ, REG_STATUS, 0, next);
+        end
+        next.retry_busy = 1'b0;
+        ring_reset_release(RING_START, width);
+        released = $realtime;
+        if (lane0 && dropped.cancelled)
+          model[0].float_latest = released + EFFECT_NS;
+        second_edge = last_byte + 10.0 * $ceil((released - last_byte) / 10.0) + 10.0;
+        ring_wait_within(next, ANSWER_NS, answered);
+        if (!answered) begin
+          bench_fail($sformatf("ring drop: trial %0d, %s after a %0.3f ns reset %0.3f ns after the %s never answered within %0.0f ns",
+                               trial, calendar ? "CAL_ENTRY write" : "STATUS read", width, offset, what, ANSWER_NS));
+          return;
+        end
+        if (next.sent - second_edge > 0.01 || second_edge - next.sent > 0.01)
+          bench_fail($sformatf("ring drop: trial %0d, next request sent at %0.3f ns, not at ring edge 2 (%0.3f ns)",
+                               trial, next.sent, second_edge));
+
+        if (!calendar) begin
+          expected = partition_status(0);
+          if (next.status != STATUS_DONE || next.answer !== expected)
+            bench_fail($sformatf("ring drop: trial %0d, STATUS read after a %0.3f ns reset %0.3f ns after the %s (data %08h) answered status %0d data %08h, expected done %08h",
+                                 trial, width, offset, what, data, next.status, next.answer, expected));
+        end else begin
+          if (next.status != STATUS_DONE)
+            bench_fail($sformatf("ring drop: trial %0d, CAL_ENTRY write after a %0.3f ns reset %0.3f ns after the %s answered status %0d",
+                                 trial, width, offset, what, next.status));
+          else
+            model[0].page[model[0].standby()][slot] = entry;
+          ring_post(1, OP_READ, REG_CAL_ENTRY + slot, 0, back);
+          back.retry_busy = 1'b0;
+          ring_wait_within(back, ANSWER_NS, answered);
+          if (!answered) begin
+            bench_fail($sformatf("ring drop: trial %0d, read-back of calendar entry %0d never answered within %0.0f ns",
+                                 trial, slot, ANSWER_NS));
+            return;
+          end
+          expected = {16'h0000, model[0].page[model[0].standby()][slot]};
+          if (back.status != STATUS_DONE || back.answer !== expected)
+            bench_fail($sformatf("ring drop: trial %0d, calendar entry %0d reads %08h (status %0d) after its write was answered status %0d, expected %08h",
+                                 trial, slot, back.answer, back.status, next.status, expected));
+        end
+
+        // the cut write took effect or not, and stays as it is
+        if (!lane0) begin
+          ring_post(1, OP_READ, REG_CONTEXT + 4 * IDLE + 2, 0, back);
+          back.retry_busy = 1'b0;
+          ring_wait_within(back, ANSWER_NS, answered);
+          if (!answered) begin
+            bench_fail($sformatf("ring drop: trial %0d, read of client %0d lane 2 never answered within %0.0f ns",
+                                 trial, IDLE, ANSWER_NS));
+            return;
+          end
+          if (back.status != STATUS_DONE || back.answer !== data &&
+              (back.answer !== {16'h0000, idle_drops} || !dropped.cancelled))
+            bench_fail($sformatf("ring drop: trial %0d, client %0d lane 2 reads %08h (status %0d) after the cut write of %08h, held %08h before",
+                                 trial, IDLE, back.answer, back.status, data, {16'h0000, idle_drops}));
+          idle_drops = back.answer[15:0];
+          model[0].write_lane(IDLE, 2, idle_drops);
+        end else begin
+          // past the last overhead word that the write could have waited for
+          wait_until_edge(core_edge + 2 * ROW_WORDS);
+          placed += model[0].float_placed;
+          model[0].float_on = 1'b0;
+        end
+      end
+      $display("ring drop: %0d trials, half sent at row position %0d and up to 31 after, resets %0.3f to %0.3f ns after the cut write, %0d writes answered before it, %0d cut lane 0 writes showed on the link",
+               TRIALS, sync, offset_low, offset_high, early, placed);
+      final_audit();
+    endtask
+
     // the examples of the interface document
     function void check_crc();
       bit [127:0] word;
@@ -2882,6 +3130,7 @@ package fgdmx_tb_bench;
         "idle_credit": test_idle_credit();
         "ring_pass": test_ring_pass();
         "short_reset": test_short_reset();
+        "ring_drop": test_ring_drop();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
