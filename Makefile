@@ -64,9 +64,13 @@ TOP_ENV := $(TOP_MARGINS) CLOCK_WIRE_LAYER=M7 DESIGN=fgdmx_top BUILD_DIR=$(TOP) 
 # Timing ECO rounds on the routed databases (flow/scripts/7_eco.tcl). The
 # top's flavour swaps alone reach its ECO margin of 6 ps (run 14: +7.5 ps at
 # FF in sign-off); its round then sizes and inserts buffers to 9 ps, which
-# gave +12.0 ps at FF in sign-off on run 14's top.
-ECO_ROUNDS ?= 1
+# gave +12.0 ps at FF in sign-off on run 14's top. The partition gets up to
+# two rounds, each to 30% under the slew limit: in run 18 its one round at
+# 20% ended with 20 scan-enable pins up to 336 ps against the 320 ps limit
+# once every net was routed again, on a net whose driver read 65 ps.
+ECO_ROUNDS ?= 2
 ECO_HOLD_MARGIN_PS ?= 9
+PORT_ECO_MARGINS := HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=30
 
 STAGE_TCL := flow/scripts/setup.tcl
 BACK_END_TCL := flow/scripts/corners.tcl flow/scripts/corner_report.tcl
@@ -126,7 +130,7 @@ route-port: cts-port
 eco-port: route-port
 	@$(STAGE) $(PORT)/7_eco.odb $(PORT)/logs/7_eco.log \
 	  $(PORT)/7_route.odb $(SDC_PORT) $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco.tcl flow/scripts/7_eco_extract.tcl \
-	  -- env $(PORT_ENV) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/7_eco.tcl
+	  -- env $(PORT_ENV) $(PORT_ECO_MARGINS) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/7_eco.tcl
 
 finish-port: eco-port
 	@$(STAGE) $(PORT)/8_final.gds $(PORT)/logs/8_finish.log \
