@@ -65,12 +65,14 @@ TOP_ENV := $(TOP_MARGINS) CLOCK_WIRE_LAYER=M7 DESIGN=fgdmx_top BUILD_DIR=$(TOP) 
 # top's flavour swaps alone reach its ECO margin of 6 ps (run 14: +7.5 ps at
 # FF in sign-off); its round then sizes and inserts buffers to 9 ps, which
 # gave +12.0 ps at FF in sign-off on run 14's top. The partition gets up to
-# two rounds, each to 30% under the slew limit: in run 18 its one round at
-# 20% ended with 20 scan-enable pins up to 336 ps against the 320 ps limit
-# once every net was routed again, on a net whose driver read 65 ps.
+# two rounds, each to 30% under the slew limit, and each wide net with a
+# load over 85% of the limit on the extracted wiring gets a buffer among
+# those loads. In run 18 one round at 20% ended with 20 scan-enable pins up
+# to 336 ps against the 320 ps limit, on a net whose driver read 65 ps, and
+# repair_design, which judges on its own wire estimate, left such nets alone.
 ECO_ROUNDS ?= 2
 ECO_HOLD_MARGIN_PS ?= 9
-PORT_ECO_MARGINS := HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=30
+PORT_ECO_MARGINS := HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=30 ECO_SLEW_SPLIT=0.85
 
 STAGE_TCL := flow/scripts/setup.tcl
 BACK_END_TCL := flow/scripts/corners.tcl flow/scripts/corner_report.tcl

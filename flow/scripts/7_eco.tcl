@@ -124,6 +124,74 @@ proc describe { label figures } {
     [dict get $figures clock_slew_pin] [dict get $figures slow_clock_pins] $::clock_slew_target]
 }
 
+# Load pins of wide nets that read near the slew limit on the extracted
+# wiring, by net. repair_design judges slew on its own wire estimate and
+# leaves such nets alone: in run 18 a scan-enable net of the partition with
+# 69 loads read 59 ps at its driver and up to 322 ps at loads 20 um away.
+proc slow_net_loads { fraction } {
+  set scenes [list [sta::find_scene ss] [sta::find_scene tt] [sta::find_scene ff]]
+  set limit [sta::max_slew_check_limit]
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] < 16 } {
+      continue
+    }
+    set name [string map {\[ \\\[ \] \\\]} [$net getName]]
+    set slow {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if { [get_property $pin direction] != "input" } {
+        continue
+      }
+      set worst 0.0
+      foreach scene $scenes {
+        set worst [expr { max($worst, [clock_pin_slew $pin $scene]) }]
+      }
+      if { $worst > $fraction * $limit } {
+        lappend slow $pin
+      }
+    }
+    if { $slow != {} } {
+      dict set found [$net getName] [list $name $slow]
+    }
+  }
+  return $found
+}
+
+# Each such net gets a buffer at the centre of its slow loads, which then
+# drives every load of the net within 8 um of that point.
+proc split_slow_nets { fraction } {
+  set count 0
+  dict for {net_name item} [slow_net_loads $fraction] {
+    lassign $item name slow
+    set x 0.0
+    set y 0.0
+    foreach pin $slow {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+      set x [expr { $x + $px }]
+      set y [expr { $y + $py }]
+    }
+    set x [expr { $x / [llength $slow] }]
+    set y [expr { $y / [llength $slow] }]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set near {}
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      if { [get_property $pin direction] != "input" } {
+        continue
+      }
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+      if { abs($px - $x) + abs($py - $y) <= 8 * $dbu } {
+        lappend near $pin
+      }
+    }
+    incr count
+    insert_buffer -net [get_nets $name] -load_pins $near -buffer_cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_R] 0] \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+      -buffer_name eco_slew_${::rounds}_$count -net_name eco_slew_net_${::rounds}_$count
+    puts $::channel "  slew split $net_name: [llength $slow] loads near the limit, [llength $near] behind eco_slew_${::rounds}_$count"
+  }
+  return $count
+}
+
 # Pins of every routed net, to find the nets that a round reconnects
 proc net_pins { block } {
   set pins [dict create]
@@ -234,6 +302,12 @@ while { [misses $figures] != {} && $rounds < $max_rounds } {
   }
   dict for {name master} $sized {
     puts $channel "  clock buffer $name: $master to [[[$block findInst $name] getMaster] getName]"
+  }
+
+  # Wide nets near the slew limit, where ECO_SLEW_SPLIT gives the fraction
+  # of the limit that counts as near
+  if { [info exists ::env(ECO_SLEW_SPLIT)] } {
+    split_slow_nets $::env(ECO_SLEW_SPLIT)
   }
 
   # Setup, then hold
