@@ -79,7 +79,7 @@ BACK_END_TCL := flow/scripts/corners.tcl flow/scripts/corner_report.tcl
 
 .PHONY: platform place final signoff own-checks \
   synth-port floorplan-port pdn-port place-port scan-port cts-port route-port eco-port finish-port abstract-port \
-  synth-top floorplan-top pdn-top place-top scan-top cts-top route-top eco-top finish-top abstract-top eco-round-top
+  synth-top floorplan-top pdn-top place-top scan-top cts-top route-top eco-top eco-late-top finish-top abstract-top eco-round-top
 
 place: place-port place-top
 final: finish-port finish-top
@@ -214,13 +214,27 @@ eco-top: route-top finish-port
 	    && env HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_ROUNDS=1 ECO_REROUTE=touched ECO_INPUT=$(TOP)/7_eco_swap.odb \
 	      ECO_NAME=7_eco_round $(OPENROAD_TOP) flow/scripts/7_eco.tcl"
 
-finish-top: eco-top finish-port
+# A last flavour swap on the ECO stage's database, in a folder of its own.
+# The round's hold buffers can cost setup that its own session does not see:
+# in run 18 it read +6.8 ps after the round, and the final database read
+# -5.1 ps at SS on 10 paths from client2_ready, with the port budgets counted
+# again from the mean clock arrival as sign-off counts them.
+TOP_LATE := $(BUILD)/fgdmx_top_late
+
+eco-late-top: eco-top
+	@mkdir -p $(TOP_LATE)
+	@$(STAGE) $(TOP_LATE)/7_eco.odb $(TOP_LATE)/logs/7_eco_swap.log \
+	  $(TOP)/7_eco.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco_swap.tcl \
+	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) BUILD_DIR=$(TOP_LATE) \
+	  bash -c "cp $(TOP)/7_eco.odb $(TOP_LATE)/7_eco.odb && $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl"
+
+finish-top: eco-late-top finish-port
 	@$(STAGE) $(TOP)/8_final.gds $(TOP)/logs/8_finish.log \
-	  $(TOP)/7_eco.odb $(SDC_TOP) $(PORT)/abstract $(PORT)/8_final.gds $(PORT)/reports/8_final_chains.json \
+	  $(TOP_LATE)/7_eco.odb $(SDC_TOP) $(PORT)/abstract $(PORT)/8_final.gds $(PORT)/reports/8_final_chains.json \
 	  $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/8_finish.tcl flow/scripts/scan_trace.tcl flow/scripts/stream_gds.py \
 	  flow/scripts/route_image.py flow/fgdmx_top/scan.tcl \
 	  -- env $(TOP_ENV) BLOCK_GDS=$(PORT)/8_final.gds BLOCK_CHAINS=$(PORT)/reports/8_final_chains.json \
-	  $(OPENROAD_TOP) flow/scripts/8_finish.tcl
+	  FINISH_INPUT=$(TOP_LATE)/7_eco.odb $(OPENROAD_TOP) flow/scripts/8_finish.tcl
 
 # Sign-off of both levels and the project's own checks, from an empty build/
 # in 145 minutes on 15 cores (run 14; 188 in run 15 with the top's ECO round

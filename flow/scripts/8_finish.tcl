@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 
-read_design $out/7_eco.odb ss
+# FINISH_INPUT names another routed database than the ECO stage's
+read_design [expr { [info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$out/7_eco.odb" }] ss
 set block [ord::get_db_block]
 set scripts [file dirname [info script]]
 global_connect
