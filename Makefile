@@ -218,14 +218,17 @@ eco-top: route-top finish-port
 # The round's hold buffers can cost setup that its own session does not see:
 # in run 18 it read +6.8 ps after the round, and the final database read
 # -5.1 ps at SS on 10 paths from client2_ready, with the port budgets counted
-# again from the mean clock arrival as sign-off counts them.
+# again from the mean clock arrival as sign-off counts them. The swap works
+# to 3 ps over sign-off's setup uncertainty (flow/fgdmx_top/late_swap.sdc).
 TOP_LATE := $(BUILD)/fgdmx_top_late
 
 eco-late-top: eco-top
 	@mkdir -p $(TOP_LATE)
 	@$(STAGE) $(TOP_LATE)/7_eco.odb $(TOP_LATE)/logs/7_eco_swap.log \
-	  $(TOP)/7_eco.odb $(SDC_TOP) $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/7_eco_swap.tcl \
+	  $(TOP)/7_eco.odb $(SDC_TOP) flow/fgdmx_top/late_swap.sdc $(PORT)/abstract $(STAGE_TCL) $(BACK_END_TCL) \
+	  flow/scripts/7_eco_swap.tcl \
 	  -- env $(TOP_ENV) $(TOP_ECO_MARGINS) BUILD_DIR=$(TOP_LATE) \
+	  SDC_BASE=$(SDC_TOP) SDC_FILE=$(abspath flow/fgdmx_top/late_swap.sdc) \
 	  bash -c "cp $(TOP)/7_eco.odb $(TOP_LATE)/7_eco.odb && $(OPENROAD_TOP) flow/scripts/7_eco_swap.tcl"
 
 finish-top: eco-late-top finish-port
