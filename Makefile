@@ -240,8 +240,7 @@ finish-top: eco-late-top finish-port
 	  FINISH_INPUT=$(TOP_LATE)/7_eco.odb $(OPENROAD_TOP) flow/scripts/8_finish.tcl
 
 # Sign-off of both levels and the project's own checks, from an empty build/
-# in 145 minutes on 15 cores (run 14; 188 in run 15 with the top's ECO round
-# and router trials beside it). Independent work runs side by side: the top's synthesis
+# in 198.5 minutes on 15 cores (run 17). Independent work runs side by side: the top's synthesis
 # beside the partition's flow, the partition's sign-off and four-state netlist
 # run beside the top's flow (8 threads), and the top's sign-off beside the
 # top's four-state netlist run (about 70 minutes on one thread) and the own

@@ -16,7 +16,11 @@ Figures in this document come from run 12 unless a row says otherwise. Run
 runs 09 to 11. Both levels pass every check of our sign-off tool on these
 layouts, but the design is not signed off yet, because the project's own flat
 timing of both levels still finds shift-mode hold at FF 0.7 ps short on one
-line input of ``u_port3``. The tables that ``make handoff-tables`` writes into
+line input of ``u_port3``. Run 12 is of the RTL before the partition's
+register block cancels a context access that a ring reset withdraws. The
+present RTL has been laid out (run 18) but has not passed the project's own
+checks, and no hand-off has been made from it, so these figures describe
+the earlier layout. The tables that ``make handoff-tables`` writes into
 ``build/reports`` are marked as generated. A later run replaces them whole.
 
 Views

@@ -39,6 +39,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 16   d0ad2e6  fgdmx_top   signoff       +17.8      0        +12.0    0         0      4,736
 17   4e8293a  fgdmx_port  signoff       +23.6      0        +10.6    0         0      2,398
 17   4e8293a  fgdmx_top   signoff       +21.2      0        +11.8    0         0      4,736
+18   181f8b7  fgdmx_port  signoff       +44.0      0        +4.6     0         0      2,418
+18   181f8b7  fgdmx_top   signoff       +2.8       0        +9.3     0         0      4,739
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -67,7 +69,11 @@ extraction, since the top's sign-off had not ended when the record was
 written, and its DRC is not known. Run 14 is one make signoff from an
 empty build of 6de4298, with both levels signed off by signoff run and
 every own check passing except the flat-timing check's bad case
-slow_grant_wire; its figures are run 12's. From run 04 on, WNS and hold are
+slow_grant_wire; its figures are run 12's. Run 18 is the first layout of
+the register block's cancel (RTL of 5e756c4), one make signoff started
+five times in one build as the flow was mended, recorded on 181f8b7: both
+levels pass signoff run, and the own checks of skew between the levels and
+flat timing fail. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

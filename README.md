@@ -10,35 +10,41 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 17](runs/img/17_fgdmx_top_final.png)
+![Routed top level, run 18](runs/img/18_fgdmx_top_final.png)
 
-The design is **not signed off**, for one own check. Run 17 is the last
-`make signoff` from an empty build (commit 4e8293a, `runs/17_clean_run.rst`,
-198.5 minutes on 15 cores, 8 threads per level), with the top's ECO round
-of sizing and buffer insertion whose changed nets are routed with every
-other net's wires kept. Both levels pass every check of `signoff run`
-there (top setup +21.2 ps at SS, hold +11.8 ps at FF; partition +23.6 and
-+10.6 ps), and every own check passes on that run's layouts: the floorplan
-check, the SLVT count, the scan shift of both levels, the four-state runs
-on RTL and on both final netlists, idle power, the clock skew between the
-levels and flat timing of both netlists in every mode and corner, each
-with its bad cases failing, except one. The flat-timing check's bad case `slow_grant_wire` does not
-fail (`signoff/pending`), so `make signoff` ends with an error. Run 15, the
-same round from an empty build with the ECO round's filler placed after its
-route, moved the partition's layout slightly, and the top built on it
-failed the skew check between the levels (`runs/15_clean_run.rst`); that
-change is undone. Release 1.0 is commit 4e2f1c8 (`runs/release_1.0.rst`):
-both levels pass `signoff run --release`, and the release states the
-flat-timing miss of that time (shift/FF -0.7 ps). The hand-off views come
-from run 12's routed databases (`make handoff`, `doc/integration.rst`).
+The design is **not signed off**. Run 18 is the first layout of the
+present RTL, in which the partition's register block cancels a context
+access that a ring reset withdraws (`runs/18_clean_run.rst`). It is `make
+signoff` from an empty build, started five times in the same build folder
+as sign-off figures showed what to mend in the flow, and the record is that
+of commit 181f8b7. Both levels pass every check of `signoff run` there
+(top setup +2.8 ps at SS, hold +9.3 ps at FF; partition +44.0
+and +4.6 ps). The own checks of the floorplan, the SLVT count, the scan
+shift of both levels, the four-state runs on RTL and on both final
+netlists and idle power pass on that run's layouts, each with its bad
+cases failing. Two own checks fail (`signoff/pending`). The clock skew
+between the levels is up to 54.9 ps at SS against the project's 35
+ps, on the pairs from partitions 2 and 3 into their merge buffers, which
+the top's clock trim could not bring in without losing setup. Flat timing
+of both netlists reads setup -4.7 ps at SS on paths from
+`client2_ready`, and its bad case `slow_grant_wire` still does not fail.
+Run 17 (commit 4e8293a, the RTL before the cancel) passed both of those
+checks but for that bad case (`runs/17_clean_run.rst`). Release 1.0 is
+commit 4e2f1c8 (`runs/release_1.0.rst`), on the RTL before the cancel, and
+its hand-off views come from run 12's routed databases (`make handoff`,
+`doc/integration.rst`). No hand-off of the present RTL has been made.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
-report, a review or a failing test. One has been made since: the ring node's
+report, a review or a failing test. Two have been made since. The ring node's
 request toggle is cleared under the hold ahead of the ring reset, because the
 four-state netlist runs of both levels failed on it (the old clear was mapped
 as QN | ~QN, which never leaves X; see `signoff/pending` of run 07 and
-`tests/xprop/README.md`). The measured figures at freeze (run 06)
-and on the signed-off layouts (run 07):
+`tests/xprop/README.md`). The partition's register block cancels a context
+access that the ring node withdraws under a ring reset before the
+justification stage has taken it (commit 5e756c4), because the bench run
+`ring_drop` showed the next request answered with the dropped one's result,
+not carried out, or never answered. Run 18 is the first layout of that RTL.
+The measured figures at freeze (run 06) and on the signed-off layouts (run 07):
 
 | Level | Cell area | Placed cells | Core | Die | Utilization |
 |---|---|---|---|---|---|
@@ -49,7 +55,10 @@ and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names: run 06 is 2579fb7,
+on the RTL and flow of the commits that its record names. Run 18 is the
+present RTL (record commit 181f8b7); every older run is of the RTL before
+the register block's cancel, which is why rows that name only older runs
+describe the layout as it was then. Run 06 is 2579fb7,
 run 07 is cd47cf1
 (RTL 3d27555; its partition is run 06's), run 09 is 7fa1a2c (present RTL,
 layouts of the second `make signoff` of that run), run 11 is 331ae00
@@ -70,21 +79,21 @@ differs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +23.6 ps, hold +10.6 ps (FF); top WNS +21.2 ps, hold +11.8 ps (FF) after the ECO round (run 16: +17.8 and +12.0; run 14: +21.5 and +7.5 ps); both levels pass `signoff run` | 17 (14, 16) |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +724.8 / +20.6 ps, top +140.3 / +29.4 ps (setup / hold at SS); crossings pass at both levels | 17 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +44.0 ps, hold +4.6 ps (FF); top WNS +2.8 ps, hold +9.3 ps (FF) after the ECO round and the last flavour swap; both levels pass `signoff run`. Flat timing of both netlists: func/SS setup -4.7 ps on 5 paths from `client2_ready` and `client3_ready`, hold +26.6 ps (SS) and +6.8 ps (FF), shift/SS setup +252.4 ps: **fails** (run 17: func/SS +12.0 ps) | 18 |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +675.2 / +19.8 ps, top +331.1 / +28.6 ps (setup / hold at SS); crossings pass at both levels | 18 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
-| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 09 |
+| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 18 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
 | Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% VDD and 1.55% VSS (SRAM power is the specification's estimate) | 12, 14 |
-| Slew 0.32 ns, clock slew 60 ps at TT | partition 0.289 ns and 50.0 ps; top: no pin over, worst 0.292 ns (SS) and clock slew 43.9 ps (run 11: 51.1 ps; run 09: 0.379 ns at one pin and 59.8 ps) | 12, 14 |
-| Port skew 57.2 ps | partition 24.6 ps, top 26.8 ps (SS); between registers of the two levels, flat, -27.7 to +19.2 ps at SS and -29.8 to +34.0 ps at FF against the project's +-35 ps (run 11: 27 pairs over) | 17 |
-| SLVT instances: zero | 0 in both final netlists (16,122 and 31,555 instances; 0 again in run 17) | 12, 14, 17 |
-| Idle power at most 15% of full load | 9.8% on the routed design (standard cells at TT, 4.90 of 50.20 mW; SRAM power left out) | 12, 14 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 12, 14, 17 |
-| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches | 12, 14 |
-| Mutation check (26 of 30, 14 of 20) | 27 of 30 and 17 of 20 caught (top) | 12, 14 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% (SRAM power is the specification's estimate) | 18 |
+| Slew 0.32 ns, clock slew 60 ps at TT | no pin over either limit at either level (`signoff run` electrical); clock slew partition 45.6 ps, top 46.9 ps. The partition's ECO stage had first left 20 scan-enable pins up to 336 ps (`runs/18_clean_run.rst`) | 18 |
+| Port skew 57.2 ps | partition 21.8 ps, top 43.7 ps (SS); between registers of the two levels, flat, -54.9 to +26.6 ps at SS (135 pairs over) and -45.7 to +38.6 ps at FF (3 over) against the project's +-35 ps: **fails** (run 17: -27.7 to +19.2 ps at SS, -29.8 to +34.0 ps at FF) | 18 (17) |
+| SLVT instances: zero | 0 in both final netlists | 18 |
+| Idle power at most 15% of full load | 9.7% on the routed design (standard cells at TT, 4.88 of 50.36 mW; SRAM power left out) | 18 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 18 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches; partition 99.4% and 99.4% | 18 |
+| Mutation check (26 of 30, 14 of 20) | top 27 of 30 and 17 of 20 caught; partition 27 of 30 and 16 of 20 | 18 |
 
 ## Using it
 
@@ -97,8 +106,9 @@ Python module and OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off comman
 |---|---|
 | `make ci` | the test command: lock, design, bench with coverage, mutants and planted faults, proofs of the surviving mutants, the partition's flow through placement, four-state runs on both synthesized netlists, `signoff run --early` at both levels, and the floorplan check with its bad cases |
 | `make final` | both levels from synthesis to the routed database, netlist and GDS |
-| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (145 minutes on 15 cores in run 14, before the top's ECO round; 188 minutes in run 15 with the round, whose ECO stage took 39 minutes, and router trials beside it); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels from synthesis, a full `signoff run` of each and every own check, with independent parts side by side (198.5 minutes on 15 cores from an empty build in run 17); the checks that read the top's sign-off netlist and SPEF take them from a run of signoff's parasitics check alone, beside the full run, and the target fails unless the two agree; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make mutant-diff` | the top and copies with the surviving mutants 7, 94 and 107 run side by side from the same stimulus, every output compared in every cycle, with bad cases that must differ (about 8 minutes; `tb/README.md`) |
+| `make eco-late-top` | the last flavour swap on the top's ECO stage database, in `build/fgdmx_top_late`, which the top's finish stage takes |
 | `make eco-round-top` | a further ECO round on a copy of the top after its ECO stage, in `build/fgdmx_top_eco`: repair to `ECO_HOLD_MARGIN_PS` (9 unless given), then a route of the changed nets that keeps every other net's wires; the top's ECO stage ends with the same round |
 | `make own-checks` | the project's own checks of the final layouts: floorplan, SLVT count, flat timing and skew across the levels, scan shift, four-state and idle-power simulations, each with its bad cases |
 | `make handoff` | each level's routed database, GDS, LEF, Liberty and SPEF per corner, netlist, scan chains and stand-alone SDC per mode and corner in `build/handoff`, with a manifest of sizes and checksums (`doc/integration.rst`) |
@@ -112,38 +122,47 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- Flat timing of both netlists (`make check-flat`) passes every mode and
-  corner on run 14's layouts (shift/FF hold +4.8 ps), but its bad case
-  `slow_grant_wire` does not fail, a listed miss since run 08: the net it
-  scales at port 2's grant pin is a 1 fF stub, so fifty times it leaves
-  slack (`signoff/pending`). Shift mode read -0.7 ps at FF until the check
-  opened the clock gates. OpenSTA passes no rising edge through a kit ICG
-  cell whose SE is held at 1, so 18,143 register clock pins of the flat
-  design had no clock in shift mode. The check now disconnects the gates'
-  SE in that mode only, and stops when a register clock pin lacks either
-  clock edge (bad case `gates_held_open`).
+- Run 18's layouts fail two own checks. Flat timing of both netlists
+  (`make check-flat`) reads func/SS setup -4.7 ps on 5 paths from `client2_ready` and `client3_ready`, hold +26.6 ps (SS) and +6.8 ps (FF), shift/SS setup +252.4 ps: **fails** (run 17: func/SS +12.0 ps). The skew between the
+  levels (`make check-skew`) reads -54.9 to +26.6 ps at SS (135 pairs over) and -45.7 to +38.6 ps at FF (3 over), over the project's 35 ps on
+  the pairs from `u_port2` and `u_port3` into `u_merge2` and `u_merge3`.
+  The top's clock trim in its ECO stage predicted 55.0 ps for those pairs
+  and undid the RVT swaps of their clock buffers, which cost setup below
+  its floor (`runs/18_clean_run.rst`). Run 15 showed the same dependence of
+  this skew on where the top's placement lands (`runs/15_clean_run.rst`),
+  and run 17 passed both checks.
+- The flat-timing check's bad case `slow_grant_wire` does not fail, a
+  listed miss since run 08: the net it scales at port 2's grant pin is a
+  1 fF stub, so fifty times it leaves slack (`signoff/pending`). Shift mode
+  read -0.7 ps at FF until the check opened the clock gates. OpenSTA passes
+  no rising edge through a kit ICG cell whose SE is held at 1, so 18,143
+  register clock pins of the flat design had no clock in shift mode. The
+  check now disconnects the gates' SE in that mode only, and stops when a
+  register clock pin lacks either clock edge (bad case `gates_held_open`).
+- The partition's ECO stage repairs slew and capacitance to 30% under the
+  limits, may run a second round, and puts a buffer among the loads of each
+  wide net whose extracted slew is over 85% of the limit, which
+  repair_design leaves alone because it judges on its own wire estimate. In
+  run 18 it split 3 scan-enable nets and ended with 282.8 ps against 320 ps
+  in one round (14.2 minutes), routing every net again.
 - The top's ECO stage ends with a round of sizing and buffer insertion
   to a hold margin of 9 ps, routed with every untouched net's wires kept
   (`flow/scripts/7_eco_route.tcl`). The nets that keep their wires lose
-  the clock tree's non-default rule for that route only (with it, the
-  router's first pass flagged hundreds of markers at kept clock wiring that
-  the route stage had left clean; we did not find why), and after its
-  first pass only marker passes run. In run 17 the round added or resized
-  108 cells, routed 213 nets to 0 markers in 30.4 minutes (run 16: 40.3
-  beside other work) and took hold at FF in sign-off from +7.5 to +11.8 ps.
-  That is still not minutes: the first pass checks every region of the die
-  (about 12 to 15 minutes at 8 threads), and with filler placed before the
-  route it left 428 markers, so the first marker pass visited the whole die
-  again (16.7 minutes). On a saved round without filler the same route
-  left 83 markers and ended in 33 s after its first pass
-  (`runs/17_clean_run.rst`); filler after the kept-wire route is the next
-  step, not yet tried on the stage. The partition's round still routes
-  every net again (about 18 minutes); a kept-wire round of it redrew a
-  clock net under its rule and fell back to that.
-- Run 15 showed that the skew between the levels depends on where the top's
-  placement lands: a partition whose wiring differed from run 14's by 2 um
-  gave a top with register pairs up to 42.3 ps apart at SS against the
-  check's 35 ps (`runs/15_clean_run.rst`).
+  the clock tree's non-default rule for that route only, and after its
+  first pass only marker passes run. In run 18 the round added or resized
+  116 cells and routed 227 nets to 0 markers in 29.6 minutes (first pass
+  12.4 minutes with 780 markers, then marker passes of 15.1, 0.5, 0.2, 0.2
+  and 0.1 minutes; run 17: 30.4). Filler is placed before that route, and
+  with more than 100 markers the first marker pass visits the whole die
+  again. On a saved round without filler the route ended 33 s after its
+  first pass (`runs/17_clean_run.rst`), so filler after the kept-wire route
+  is the next step, not yet tried on the stage.
+- The round's own session read setup +6.8 ps, where the finished top read
+  -5.1 ps on 10 paths from `client2_ready`, behind a hold buffer the round
+  put on that input. A last flavour swap (`eco-late-top`) now runs on the
+  round's database with 3 ps more setup uncertainty and swapped 25 cells to
+  LVT in run 18. Why the round's session and the final report differ by
+  12 ps was not found.
 - Mutant 107 of the top's draw is proved to change no output of the pacer
   in functional mode under a bound: a request to the pacer that a ring
   reset drops has lasted at least 7 core cycles (the proof needs 6). The
