@@ -175,3 +175,10 @@ Not run or not checked
   views and the generated tables of the integration notes are still run
   12's, of the RTL before the cancel.
 - A trial of filler placed after the top's kept-wire route was not run.
+- Why the round's own session read setup 12 ps better than the finished
+  top, and why flat timing reads the ``client2_ready`` and
+  ``client3_ready`` paths 7.5 ps under the top's own sign-off, was not
+  traced.
+- The partition's hold at FF in sign-off is +4.6 ps, on the path from the
+  port ``scan_in[3]`` (+10.2 ps on its worst register-to-register path),
+  against run 17's +10.6 ps.
