@@ -215,11 +215,11 @@ eco-top: route-top finish-port
 	      ECO_NAME=7_eco_round $(OPENROAD_TOP) flow/scripts/7_eco.tcl"
 
 # A last flavour swap on the ECO stage's database, in a folder of its own.
-# The round's hold buffers can cost setup that its own session does not see:
-# in run 18 it read +6.8 ps after the round, and the final database read
-# -5.1 ps at SS on 10 paths from client2_ready, with the port budgets counted
-# again from the mean clock arrival as sign-off counts them. The swap works
-# to 3 ps over sign-off's setup uncertainty (flow/fgdmx_top/late_swap.sdc).
+# It works to 3 ps over sign-off's setup uncertainty
+# (flow/fgdmx_top/late_swap.sdc). Like every stage from the clock tree on, it
+# counts the top's input budgets from the mean clock arrival over both
+# levels' registers, as the flat check does (flow/scripts/setup.tcl,
+# read_constraints).
 TOP_LATE := $(BUILD)/fgdmx_top_late
 
 eco-late-top: eco-top

@@ -531,8 +531,8 @@ puts [exec cat $report]
 
 # Timing repair against the balanced tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::hold_margin

@@ -352,8 +352,8 @@ foreach gate $gates {
 
 # Port budgets against the built trees
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

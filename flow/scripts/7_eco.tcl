@@ -30,6 +30,8 @@ proc extract { db spef } {
   foreach corner {ss ff tt} {
     read_spef -corner $corner $spef
   }
+  # The port budgets' reference register is picked again on these parasitics
+  read_constraints
 }
 
 # Clock pins are held to 52 ps at TT, 8 ps under the specification's 60 ps,

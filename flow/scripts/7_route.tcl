@@ -43,6 +43,7 @@ exec $::env(PYTHON_EXE) [file join [file dirname [info script]] route_image.py] 
 # 543 scan-enable pins up to 0.509 ns, where the scan stage had repaired them
 # on the placement estimate only.
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set test_ports [get_ports -quiet {scan_en test_mode}]
@@ -53,6 +54,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_constraints
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::hold_margin
 global_route -start_incremental
@@ -60,6 +62,7 @@ detailed_placement
 tee -append -file $reports/7_route_global.txt [list global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/7_route_congestion_repaired.rpt -verbose]
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

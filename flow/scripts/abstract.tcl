@@ -23,6 +23,33 @@ if { [info exists ::env(MODE_SDC)] } {
 # The arcs carry the level's own propagated tree, not a source latency
 read_sdc $::env(ABSTRACT_SDC)
 set_clock_latency -source 0 [all_clocks]
+
+# Mean clock latency of the level's registers below its clock ports, for the
+# level above: timed flat, the top's port budgets count from the mean over
+# both levels' registers (setup.tcl, flat_offset). The latency depends on the
+# transition at the clock port (run 18's top fed u_port3/core_clk at 200 ps
+# at SS), so it is given at five: one line a clock with its name, its
+# registers, and pairs of transition and mean latency, in ps.
+set channel [open $abstract/${design}_$corner.clock_mean w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set ports [get_ports [lmap source [get_property $clock sources] {get_full_name $source}]]
+  set line [list $name]
+  foreach transition {0 50 100 200 300} {
+    set_input_transition $transition $ports
+    lassign [::clock_arrival::measure $name] name pins means
+    if { [dict size $means] != 1 } {
+      error "no mean clock arrival of $name at $corner"
+    }
+    if { [llength $line] == 1 } {
+      lappend line [dict size $pins]
+    }
+    lappend line $transition [format %.3f [sta::time_sta_ui [lindex [dict values $means] 0]]]
+  }
+  set_input_transition 0 $ports
+  puts $channel $line
+}
+close $channel
 write_timing_model -library_name ${design}_$corner -cell_name $design $abstract/${design}_$corner.lib
 
 if { $corner == "ss" } {

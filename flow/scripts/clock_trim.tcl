@@ -345,7 +345,15 @@ proc trim_table { skews } {
 set trim_report $reports/7_eco_clock_trim.txt
 set trim_channel [open $trim_report w]
 fconfigure $trim_channel -buffering line
-set trim_setup_floor [expr { min([setup_wns], 5.0) }]
+# The trim may take setup up to 5 ps under what it found. Nothing after it
+# moves a clock, so the skew it leaves is the layout's, while the ECO round
+# after it repairs setup by sizing wherever setup is negative, and the last
+# flavour swap works to 3 ps over sign-off's uncertainty. A delayed group
+# moves the mean clock arrival, from which every port budget counts: in run
+# 18 one level of u_merge2 took the paths from client0_ready from -0.3 to
+# -1.8 ps, so the trim undid it and left 55 ps between u_port2 and u_merge2.
+set trim_setup_spend 5.0
+set trim_setup_floor [expr { min([setup_wns], 5.0) - $trim_setup_spend }]
 set trim_hold_floor [expr { min([hold_wns], 3.0) }]
 set trim_slew_count [llength [slew_pins]]
 puts $trim_channel [format "floors: setup %.1f ps, hold %.1f ps; goal +-%.1f ps; clock slew at TT %.1f ps; %d pins over the slew limit" \

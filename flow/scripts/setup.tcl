@@ -80,12 +80,131 @@ proc clock_wire_layer { } {
   return [expr { [info exists ::env(CLOCK_WIRE_LAYER)] ? $::env(CLOCK_WIRE_LAYER) : "M5" }]
 }
 
+# Constraints of the level, read again wherever the parasitics change: the SDC
+# picks the register at the mean clock arrival, from which the port budgets
+# count, as it is read. Read before the extracted parasitics, run 18's top
+# ECO session took a register that the extraction put 11.6 ps from the mean,
+# and read setup +14.7 ps and hold +3.3 ps on the database that sign-off read
+# at +3.1 and +9.9 ps, so its round put a 28.7 ps hold buffer on client2_ready
+# where setup had no room for it.
 proc read_constraints { } {
   global platform
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
   set_wire_rc -clock -layer [clock_wire_layer]
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # At a level with hardened blocks, input budgets count from the mean over
+  # both levels' registers, as the flat check times them (flat_offset below)
+  set offsets [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set offset [flat_offset $name]
+    if { $offset > 0.0 } {
+      dict set offsets [string map {_clk {}} $name] $offset
+    }
+  }
+  if { [dict size $offsets] > 0 } {
+    read_sdc [offset_sdc $::env(SDC_FILE) $offsets]
+    set_wire_rc -clock -layer [clock_wire_layer]
+    puts "port budgets: input delays raised by [dict map {prefix offset} $offsets {format %.1f $offset}] ps\
+      to the mean clock arrival over both levels"
+  }
+}
+
+# Later arrival, in ps, of the mean over this level's registers and those of
+# its hardened blocks than of the mean over this level's registers alone, for
+# one clock at the slow corner (scene ss); 0 before the tree, without blocks
+# or without that scene. Timed flat, the top's SDC picks its reference
+# register from every register, and run 18's flat check read the paths from
+# client2_ready and client3_ready 7.5 ps under the top's own sign-off. A
+# block's registers arrive at its clock pin's arrival (midway between early
+# and late) plus their own mean latency, which the block's views give at
+# five transitions on the clock port (abstract.tcl); it is interpolated
+# linearly at the pin's transition, and beyond the last from the last two.
+proc flat_offset { clock_name } {
+  global block_masters abstract_dir
+  if { $block_masters == {} || ![info exists ::clock_tree_built] || !$::clock_tree_built
+       || [info commands ::clock_arrival::measure] == "" } {
+    return 0.0
+  }
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  if { [dict size $means] == 0 || ![dict exists $means ss] } {
+    return 0.0
+  }
+  set scene [sta::find_scene ss]
+  set top_mean [sta::time_sta_ui [dict get $means ss]]
+  set count [dict size $pins]
+  set sum [expr { $count * $top_mean }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [lsearch -exact $block_masters $master] < 0 } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/$clock_name]
+    if { $pin == {} } {
+      continue
+    }
+    set file $abstract_dir/${master}_ss.clock_mean
+    set channel [open $file]
+    set found {}
+    foreach line [split [string trim [read $channel]] \n] {
+      if { [lindex $line 0] == $clock_name } {
+        set found [lrange $line 1 end]
+      }
+    }
+    close $channel
+    if { [llength $found] < 5 || [llength $found] % 2 != 1 } {
+      error "flat_offset: no line for $clock_name in $file"
+    }
+    set registers [lindex $found 0]
+    set table [lrange $found 1 end]
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr { [sta::time_ui_sta [$vertex slew_scenes_string rise [list $scene] max false 6]] * 1e12 }]
+    set segment 0
+    while { $segment + 4 < [llength $table] && $slew > [lindex $table [expr { $segment + 2 }]] } {
+      incr segment 2
+    }
+    lassign [lrange $table $segment [expr { $segment + 3 }]] slew_a latency_a slew_b latency_b
+    set latency [expr { $latency_a + ($latency_b - $latency_a) * ($slew - $slew_a) / ($slew_b - $slew_a) }]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if { ![dict exists $arrivals $clock_name ss] } {
+      error "flat_offset: no arrival of $clock_name at [get_full_name $pin]"
+    }
+    set arrival [sta::time_sta_ui [dict get $arrivals $clock_name ss]]
+    set sum [expr { $sum + $registers * ($arrival + $latency) }]
+    incr count $registers
+  }
+  return [expr { $sum / $count - $top_mean }]
+}
+
+# A copy of an SDC, under the build folder, whose maximum input delays that
+# count from PREFIX_outside are raised by that prefix's offset (ps). An SDC
+# that sources $::env(SDC_BASE) gets a copy of that file in its place.
+proc offset_sdc { file offsets } {
+  global out
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set raised 0
+  if { [string first {$::env(SDC_BASE)} $text] >= 0 } {
+    set base [offset_sdc $::env(SDC_BASE) $offsets]
+    set text [string map [list {$::env(SDC_BASE)} $base] $text]
+    incr raised
+  }
+  dict for {prefix offset} $offsets {
+    incr raised [regsub -all -line "^(\\s*set_input_delay \\{\\*\\}\\\$${prefix}_outside -max )(\[0-9.\]+)" \
+      $text "\\1\[expr \{\\2 + [format %.3f $offset]\}\]" text]
+  }
+  if { $raised == 0 } {
+    error "offset_sdc: no maximum input delay counts from [dict keys $offsets] in $file"
+  }
+  file mkdir $out/flow_sdc
+  set copy $out/flow_sdc/[file tail $file]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
 }
 
 proc write_utilization { stage } {
