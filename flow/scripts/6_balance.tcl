@@ -468,6 +468,17 @@ foreach clock [all_clocks] {
       set iterm [$tap findITerm A]
       set tap_input [inst_pin $tap A]
     }
+    # The view's insertion delay is that of an ideal edge at the pin. A slow
+    # edge makes the block's tree later: run 18's top fed u_port3/core_clk
+    # with no tap at 200 ps at SS, which the block's views put 26 ps later
+    # below the pin than an ideal edge, and its registers then sat 40 ps
+    # after locked[3]. The target comes earlier by that much, at the pin's
+    # transition once its tap is in.
+    set slew [block_pin_slew $pin]
+    set slew_delay [expr { [lindex [block_clock_latency [$master getName] $clock_name $slew] 1]
+                           - [lindex [block_clock_latency [$master getName] $clock_name 0.0] 1] }]
+    set target [expr { $target - $slew_delay }]
+
     # A pin later than its target is fed one level further up the tree, up to
     # three levels, while that brings it nearer (run 06: u_port3/ring_clk 102
     # ps late). A tree buffer left without load then comes out.
@@ -522,8 +533,8 @@ foreach clock [all_clocks] {
       }
       incr added
     }
-    puts $channel [format "%s/%s: pin at %.1f ps, %d port registers' mean %.1f ps (all %.1f ps), target %.1f ps; tap %s, %d levels up, %d buffers, now %.1f ps" \
-      [$inst getName] $clock_name $before [llength $times] $mean $level_mean $target $tap_name $raised $added [late_arrival $pin]]
+    puts $channel [format "%s/%s: pin at %.1f ps, %d port registers' mean %.1f ps (all %.1f ps), transition %.1f ps (%+.1f ps below the pin), target %.1f ps; tap %s, %d levels up, %d buffers, now %.1f ps" \
+      [$inst getName] $clock_name $before [llength $times] $mean $level_mean $slew $slew_delay $target $tap_name $raised $added [late_arrival $pin]]
   }
 }
 close $channel

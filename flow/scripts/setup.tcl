@@ -132,7 +132,6 @@ proc flat_offset { clock_name } {
   if { [dict size $means] == 0 || ![dict exists $means ss] } {
     return 0.0
   }
-  set scene [sta::find_scene ss]
   set top_mean [sta::time_sta_ui [dict get $means ss]]
   set count [dict size $pins]
   set sum [expr { $count * $top_mean }]
@@ -145,28 +144,8 @@ proc flat_offset { clock_name } {
     if { $pin == {} } {
       continue
     }
-    set file $abstract_dir/${master}_ss.clock_mean
-    set channel [open $file]
-    set found {}
-    foreach line [split [string trim [read $channel]] \n] {
-      if { [lindex $line 0] == $clock_name } {
-        set found [lrange $line 1 end]
-      }
-    }
-    close $channel
-    if { [llength $found] < 5 || [llength $found] % 2 != 1 } {
-      error "flat_offset: no line for $clock_name in $file"
-    }
-    set registers [lindex $found 0]
-    set table [lrange $found 1 end]
     set vertex [lindex [$pin vertices] 0]
-    set slew [expr { [sta::time_ui_sta [$vertex slew_scenes_string rise [list $scene] max false 6]] * 1e12 }]
-    set segment 0
-    while { $segment + 4 < [llength $table] && $slew > [lindex $table [expr { $segment + 2 }]] } {
-      incr segment 2
-    }
-    lassign [lrange $table $segment [expr { $segment + 3 }]] slew_a latency_a slew_b latency_b
-    set latency [expr { $latency_a + ($latency_b - $latency_a) * ($slew - $slew_a) / ($slew_b - $slew_a) }]
+    lassign [block_clock_latency $master $clock_name [block_pin_slew $pin]] registers latency
     set arrivals [::clock_arrival::at_vertex $vertex rise]
     if { ![dict exists $arrivals $clock_name ss] } {
       error "flat_offset: no arrival of $clock_name at [get_full_name $pin]"
@@ -176,6 +155,40 @@ proc flat_offset { clock_name } {
     incr count $registers
   }
   return [expr { $sum / $count - $top_mean }]
+}
+
+# Transition in ps at a block's clock pin, rising, at the slow corner (scene ss)
+proc block_pin_slew { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr { [sta::time_ui_sta [$vertex slew_scenes_string rise [list [sta::find_scene ss]] max false 6]] * 1e12 }]
+}
+
+# A block's registers on one clock and their mean latency in ps below its
+# clock pin at SS, for a transition at the pin, from the table of its views
+# (abstract.tcl): linear between the transitions given, and beyond the last
+# from the last two.
+proc block_clock_latency { master clock_name slew } {
+  global abstract_dir
+  set file $abstract_dir/${master}_ss.clock_mean
+  set channel [open $file]
+  set found {}
+  foreach line [split [string trim [read $channel]] \n] {
+    if { [lindex $line 0] == $clock_name } {
+      set found [lrange $line 1 end]
+    }
+  }
+  close $channel
+  if { [llength $found] < 5 || [llength $found] % 2 != 1 } {
+    error "block_clock_latency: no line for $clock_name in $file"
+  }
+  set registers [lindex $found 0]
+  set table [lrange $found 1 end]
+  set segment 0
+  while { $segment + 4 < [llength $table] && $slew > [lindex $table [expr { $segment + 2 }]] } {
+    incr segment 2
+  }
+  lassign [lrange $table $segment [expr { $segment + 3 }]] slew_a latency_a slew_b latency_b
+  return [list $registers [expr { $latency_a + ($latency_b - $latency_a) * ($slew - $slew_a) / ($slew_b - $slew_a) }]]
 }
 
 # A copy of an SDC, under the build folder, whose maximum input delays that
