@@ -89,6 +89,8 @@ proc clock_wire_layer { } {
 # where setup had no room for it.
 proc read_constraints { } {
   global platform
+  # The reference registers that this read picks (flat_offset)
+  array unset ::clock_arrival::chosen
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
   set_wire_rc -clock -layer [clock_wire_layer]
@@ -113,9 +115,12 @@ proc read_constraints { } {
 }
 
 # Later arrival, in ps, of the mean over this level's registers and those of
-# its hardened blocks than of the mean over this level's registers alone, for
-# one clock at the slow corner (scene ss); 0 before the tree, without blocks
-# or without that scene. Timed flat, the top's SDC picks its reference
+# its hardened blocks than of the register from which the SDC counts the
+# port budgets (midway between early and late), for one clock at the slow
+# corner (scene ss); 0 before the tree, without blocks or without that
+# scene. With several corners loaded the SDC picks the register nearest the
+# mean at all of them, which can stand several ps from the mean at SS, where
+# sign-off, one corner a session, picks the nearest there. Timed flat, the top's SDC picks its reference
 # register from every register, and run 18's flat check read the paths from
 # client2_ready and client3_ready 7.5 ps under the top's own sign-off. A
 # block's registers arrive at its clock pin's arrival (midway between early
@@ -133,6 +138,14 @@ proc flat_offset { clock_name } {
     return 0.0
   }
   set top_mean [sta::time_sta_ui [dict get $means ss]]
+  set reference $top_mean
+  set chosen [array names ::clock_arrival::chosen "$clock_name,*"]
+  if { [llength $chosen] == 1 } {
+    set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen([lindex $chosen 0]) vertices] 0] rise 1]
+    if { [dict exists $arrivals $clock_name ss] } {
+      set reference [sta::time_sta_ui [dict get $arrivals $clock_name ss]]
+    }
+  }
   set count [dict size $pins]
   set sum [expr { $count * $top_mean }]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -154,7 +167,7 @@ proc flat_offset { clock_name } {
     set sum [expr { $sum + $registers * ($arrival + $latency) }]
     incr count $registers
   }
-  return [expr { $sum / $count - $top_mean }]
+  return [expr { $sum / $count - $reference }]
 }
 
 # Transition in ps at a block's clock pin, rising, at the slow corner (scene ss)
