@@ -352,9 +352,13 @@ fconfigure $trim_channel -buffering line
 # moves the mean clock arrival, from which every port budget counts: in run
 # 18 one level of u_merge2 took the paths from client0_ready from -0.3 to
 # -1.8 ps, so the trim undid it and left 55 ps between u_port2 and u_merge2.
+# Hold may go down to 0 ps, or stay as found if lower: the ECO round after
+# the trim inserts hold buffers to its margin of 9 ps. A delayed capture
+# group loses hold on the very pairs it mends (a trial on run 18's top undid
+# a third level of u_merge2 at +1.5 ps, against a floor of 3 ps).
 set trim_setup_spend 5.0
 set trim_setup_floor [expr { min([setup_wns], 5.0) - $trim_setup_spend }]
-set trim_hold_floor [expr { min([hold_wns], 3.0) }]
+set trim_hold_floor [expr { min([hold_wns], 0.0) }]
 set trim_slew_count [llength [slew_pins]]
 puts $trim_channel [format "floors: setup %.1f ps, hold %.1f ps; goal +-%.1f ps; clock slew at TT %.1f ps; %d pins over the slew limit" \
   $trim_setup_floor $trim_hold_floor $trim_goal $trim_clock_slew $trim_slew_count]
