@@ -41,6 +41,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 17   4e8293a  fgdmx_top   signoff       +21.2      0        +11.8    0         0      4,736
 18   181f8b7  fgdmx_port  signoff       +44.0      0        +4.6     0         0      2,418
 18   181f8b7  fgdmx_top   signoff       +2.8       0        +9.3     0         0      4,739
+19   20b1a2a  fgdmx_port  signoff       +37.0      0        +11.1    0         0      2,419
+19   20b1a2a  fgdmx_top   signoff       +3.2       0        +12.0    0         0      4,735
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -73,7 +75,11 @@ slow_grant_wire; its figures are run 12's. Run 18 is the first layout of
 the register block's cancel (RTL of 5e756c4), one make signoff started
 five times in one build as the flow was mended, recorded on 181f8b7: both
 levels pass signoff run, and the own checks of skew between the levels and
-flat timing fail. From run 04 on, WNS and hold are
+flat timing fail. Run 19 is one make signoff of 20b1a2a, whose stages count
+the port budgets as sign-off and the flat check do: the partition is signed
+off by signoff run and flat timing passes, while the top fails electrical
+on one test_mode pin and the skew check fails on the ring pairs into
+u_port3 at FF. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

@@ -10,28 +10,28 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 18](runs/img/18_fgdmx_top_final.png)
+![Routed top level, run 19](runs/img/19_fgdmx_top_final.png)
 
-The design is **not signed off**. Run 18 is the first layout of the
+The design is **not signed off**. Run 19 is the second layout of the
 present RTL, in which the partition's register block cancels a context
-access that a ring reset withdraws (`runs/18_clean_run.rst`). It is `make
-signoff` from an empty build, started five times in the same build folder
-as sign-off figures showed what to mend in the flow, and the record is that
-of commit 181f8b7. Both levels pass every check of `signoff run` there
-(top setup +2.8 ps at SS, hold +9.3 ps at FF; partition +44.0
-and +4.6 ps). The own checks of the floorplan, the SLVT count, the scan
-shift of both levels, the four-state runs on RTL and on both final
-netlists and idle power pass on that run's layouts, each with its bad
-cases failing. Two own checks fail (`signoff/pending`). The clock skew
-between the levels is up to 54.9 ps at SS against the project's 35
-ps, on the pairs from partitions 2 and 3 into their merge buffers, which
-the top's clock trim could not bring in without losing setup. Flat timing
-of both netlists reads setup -4.7 ps at SS on paths from
-`client2_ready`, and its bad case `slow_grant_wire` still does not fail.
-Run 17 (commit 4e8293a, the RTL before the cancel) passed both of those
-checks but for that bad case (`runs/17_clean_run.rst`). Release 1.0 is
-commit 4e2f1c8 (`runs/release_1.0.rst`), on the RTL before the cancel, and
-its hand-off views come from run 12's routed databases (`make handoff`,
+access that a ring reset withdraws (`runs/19_clean_run.rst`). It is `make
+signoff` of commit 20b1a2a, on a flow whose stages count the port budgets
+from the register that sign-off picks, and whose top counts its input
+budgets from the mean over both levels' registers, as the flat check does.
+The partition passes every check of `signoff run` (setup +37.0 ps at SS,
+hold +11.1 ps at FF). The top passes all but electrical (setup +3.2 ps at
+SS, hold +12.0 ps at FF): one pin of the `test_mode` net reads 385.2 ps
+against 320 ps (`signoff/pending`). Flat timing of both netlists now
+passes (func/SS setup +7.8 ps) but for its bad case `slow_grant_wire`, and
+the own checks of the floorplan, the SLVT count, scan shift, the
+four-state runs and idle power pass, each with its bad cases failing. The
+clock skew between the levels is inside the project's 35 ps at SS and
+reaches 45.4 ps at FF on the 82 ring pairs from `u_port2` into `u_port3`.
+Both failures come from `u_port3`'s pins on the core's south edge, where no
+row lies within 100 um: its clock pins get no tap buffer, and its
+`test_mode` wire runs round the partition. Release 1.0 is commit 4e2f1c8
+(`runs/release_1.0.rst`), on the RTL before the cancel, and its hand-off
+views come from run 12's routed databases (`make handoff`,
 `doc/integration.rst`). No hand-off of the present RTL has been made.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
@@ -43,7 +43,7 @@ as QN | ~QN, which never leaves X; see `signoff/pending` of run 07 and
 access that the ring node withdraws under a ring reset before the
 justification stage has taken it (commit 5e756c4), because the bench run
 `ring_drop` showed the next request answered with the dropped one's result,
-not carried out, or never answered. Run 18 is the first layout of that RTL.
+not carried out, or never answered. Runs 18 and 19 are layouts of that RTL.
 The measured figures at freeze (run 06) and on the signed-off layouts (run 07):
 
 | Level | Cell area | Placed cells | Core | Die | Utilization |
@@ -55,9 +55,9 @@ The measured figures at freeze (run 06) and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names. Run 18 is the
-present RTL (record commit 181f8b7); every older run is of the RTL before
-the register block's cancel, which is why rows that name only older runs
+on the RTL and flow of the commits that its record names. Runs 18 and 19
+are the present RTL (record commits 181f8b7 and 20b1a2a); every older run
+is of the RTL before the register block's cancel, which is why rows that name only older runs
 describe the layout as it was then. Run 06 is 2579fb7,
 run 07 is cd47cf1
 (RTL 3d27555; its partition is run 06's), run 09 is 7fa1a2c (present RTL,
@@ -79,21 +79,21 @@ differs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +44.0 ps, hold +4.6 ps (FF); top WNS +2.8 ps, hold +9.3 ps (FF) after the ECO round and the last flavour swap; both levels pass `signoff run`. Flat timing of both netlists: func/SS setup -4.7 ps on 5 paths from `client2_ready` and `client3_ready`, hold +26.6 ps (SS) and +6.8 ps (FF), shift/SS setup +252.4 ps: **fails** (run 17: func/SS +12.0 ps) | 18 |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +675.2 / +19.8 ps, top +331.1 / +28.6 ps (setup / hold at SS); crossings pass at both levels | 18 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +37.0 ps, hold +11.1 ps (FF); top WNS +3.2 ps, hold +12.0 ps (FF) after the ECO round and the last flavour swap. Flat timing of both netlists: func/SS setup +7.8 ps, hold +28.9 ps (SS) and +7.6 ps (FF), shift/SS setup +171.3 ps (run 18: func/SS -4.7 ps) | 19 (18) |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +675.3 / +23.9 ps, top +291.5 / +31.1 ps (setup / hold at SS); crossings pass at both levels | 19 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
-| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 18 |
+| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 19 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
 | Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
 | Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% (SRAM power is the specification's estimate) | 18 |
-| Slew 0.32 ns, clock slew 60 ps at TT | no pin over either limit at either level (`signoff run` electrical); clock slew partition 45.6 ps, top 46.9 ps. The partition's ECO stage had first left 20 scan-enable pins up to 336 ps (`runs/18_clean_run.rst`) | 18 |
-| Port skew 57.2 ps | partition 21.8 ps, top 43.7 ps (SS); between registers of the two levels, flat, -54.9 to +26.6 ps at SS (135 pairs over) and -45.7 to +38.6 ps at FF (3 over) against the project's +-35 ps: **fails** (run 17: -27.7 to +19.2 ps at SS, -29.8 to +34.0 ps at FF) | 18 (17) |
-| SLVT instances: zero | 0 in both final netlists | 18 |
-| Idle power at most 15% of full load | 9.7% on the routed design (standard cells at TT, 4.88 of 50.36 mW; SRAM power left out) | 18 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 18 |
-| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches; partition 99.4% and 99.4% | 18 |
-| Mutation check (26 of 30, 14 of 20) | top 27 of 30 and 17 of 20 caught; partition 27 of 30 and 16 of 20 | 18 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% (SRAM power is the specification's estimate) | 19 |
+| Slew 0.32 ns, clock slew 60 ps at TT | partition: no pin over either limit; top: one pin over, `wire12191/A` on the `test_mode` net at 385.2 ps at SS: **fails** (`signoff/pending`; run 18: none). Clock slew partition 46.6 ps, top 34.7 ps | 19 (18) |
+| Port skew 57.2 ps | partition 20.5 ps, top 20.6 ps (SS); between registers of the two levels, flat, -33.7 to +34.4 ps at SS (none over) and -20.5 to +45.4 ps at FF (82 ring pairs from `u_port2` into `u_port3` over) against the project's +-35 ps: **fails** (run 18: -54.9 to +26.6 ps at SS; run 17 passed) | 19 (18, 17) |
+| SLVT instances: zero | 0 in both final netlists | 19 |
+| Idle power at most 15% of full load | 9.5% on the routed design (standard cells at TT, 4.79 of 50.28 mW; SRAM power left out) | 19 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 19 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches; partition 99.4% and 99.4% | 19 |
+| Mutation check (26 of 30, 14 of 20) | top 27 of 30 and 17 of 20 caught; partition 27 of 30 and 16 of 20 | 19 |
 
 ## Using it
 
@@ -122,15 +122,26 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- Run 18's layouts fail two own checks. Flat timing of both netlists
-  (`make check-flat`) reads func/SS setup -4.7 ps on 5 paths from `client2_ready` and `client3_ready`, hold +26.6 ps (SS) and +6.8 ps (FF), shift/SS setup +252.4 ps: **fails** (run 17: func/SS +12.0 ps). The skew between the
-  levels (`make check-skew`) reads -54.9 to +26.6 ps at SS (135 pairs over) and -45.7 to +38.6 ps at FF (3 over), over the project's 35 ps on
-  the pairs from `u_port2` and `u_port3` into `u_merge2` and `u_merge3`.
-  The top's clock trim in its ECO stage predicted 55.0 ps for those pairs
-  and undid the RVT swaps of their clock buffers, which cost setup below
-  its floor (`runs/18_clean_run.rst`). Run 15 showed the same dependence of
-  this skew on where the top's placement lands (`runs/15_clean_run.rst`),
-  and run 17 passed both checks.
+- Run 19's layouts fail the project's skew check and the top's electrical
+  check, both on `u_port3`'s south edge, which is the core's edge
+  (`runs/19_clean_run.rst`, `signoff/pending`). Its clock pins get no tap
+  buffer and read 154 ps (`core_clk`) and 181 ps (`ring_clk`) of transition
+  at SS, and its ring registers arrive after `u_port2`'s by up to 45.4 ps at
+  FF, against the project's 35 ps. The clock trim can only delay a group,
+  and `u_port2/ring_clk` has only two buffers of its own. The `test_mode`
+  wire from the core's south-east corner to `u_port3` and north of it reads
+  385.2 ps against 320 ps, where `repair_design` judges on its own wire
+  estimate. Mirroring `u_port3` so that those pins face the channel, or
+  rows south of it, was not tried.
+- The stages from the clock tree on read the SDC again whenever their
+  parasitics change, since it picks the register from which the port
+  budgets count as it is read: read before the extraction, run 18's ECO
+  session read setup 12 ps better than the finished top. At the top, the
+  maximum input delays are raised to the mean over both levels' registers
+  at SS (`flat_offset` in `flow/scripts/setup.tcl`), from the partition's
+  mean clock latency at five transitions on its clock port, which its views
+  carry. On run 19 the flow's last session read -1.4 ps where flat timing
+  read +7.8 ps; that difference was not traced.
 - The flat-timing check's bad case `slow_grant_wire` does not fail, a
   listed miss since run 08: the net it scales at port 2's grant pin is a
   1 fF stub, so fifty times it leaves slack (`signoff/pending`). Shift mode
@@ -143,26 +154,24 @@ surviving mutants are described in `tb/README.md`.
   limits, may run a second round, and puts a buffer among the loads of each
   wide net whose extracted slew is over 85% of the limit, which
   repair_design leaves alone because it judges on its own wire estimate. In
-  run 18 it split 3 scan-enable nets and ended with 282.8 ps against 320 ps
-  in one round (14.2 minutes), routing every net again.
+  run 19 it split one scan-enable net and ended with 290.2 ps against 320
+  ps in one round for hold (20.4 minutes), routing every net again. The
+  top's ECO stage does not split nets so.
 - The top's ECO stage ends with a round of sizing and buffer insertion
   to a hold margin of 9 ps, routed with every untouched net's wires kept
   (`flow/scripts/7_eco_route.tcl`). The nets that keep their wires lose
   the clock tree's non-default rule for that route only, and after its
-  first pass only marker passes run. In run 18 the round added or resized
-  116 cells and routed 227 nets to 0 markers in 29.6 minutes (first pass
-  12.4 minutes with 780 markers, then marker passes of 15.1, 0.5, 0.2, 0.2
-  and 0.1 minutes; run 17: 30.4). Filler is placed before that route, and
+  first pass only marker passes run. In run 19 the round added or resized
+  129 cells and routed 250 nets to 0 markers in 31.1 minutes (first pass
+  12.6 minutes with 991 markers, then a marker pass of 16.1 minutes; run
+  18: 29.6). Filler is placed before that route, and
   with more than 100 markers the first marker pass visits the whole die
   again. On a saved round without filler the route ended 33 s after its
   first pass (`runs/17_clean_run.rst`), so filler after the kept-wire route
   is the next step, not yet tried on the stage.
-- The round's own session read setup +6.8 ps, where the finished top read
-  -5.1 ps on 10 paths from `client2_ready`, behind a hold buffer the round
-  put on that input. A last flavour swap (`eco-late-top`) now runs on the
-  round's database with 3 ps more setup uncertainty and swapped 25 cells to
-  LVT in run 18. Why the round's session and the final report differ by
-  12 ps was not found.
+- The top's last flavour swap (`eco-late-top`) works to 3 ps over
+  sign-off's setup uncertainty on the round's database; in run 19 it swapped
+  one cell to LVT.
 - Mutant 107 of the top's draw is proved to change no output of the pacer
   in functional mode under a bound: a request to the pacer that a ring
   reset drops has lasted at least 7 core cycles (the proof needs 6). The
