@@ -173,7 +173,7 @@ Stage times (8 threads)
 Stage                       ``fgdmx_port``  ``fgdmx_top``
 ==========================  ==============  ==============
 synthesis                   18 s            23 s
-floorplan, power grid       about 6 s, 6 s  7 s, 9 s
+floorplan, power grid       6 s, 6 s        7 s, 9 s
 placement                   115 s           493 s
 scan stitching              11 s            43 s
 clock tree                  52 s            596 s
