@@ -30,20 +30,24 @@ lassign [master_size fgdmx_port] port_width port_height
 lassign [master_size fakeram7_2048x39] pacer_width pacer_height
 
 # Outline
-# The partitions stand in a stack on the west side with 10.8 um channels. West
+# The partitions stand in a stack on the west side with 8.64 um channels. West
 # of them a column of rows just over 14 um long takes the line port buffers,
 # east of them a column holds the merge slices, the ring head and the pacer.
 # Partition corners sit on multiples of 0.432 um in x and 0.048 um in y, so
 # their M4 pins and M5 straps stay on the top's tracks.
+# A band of rows also runs under the south partition, so that its clock, reset
+# and scan pins get buffers beside them as the others' do. The channels give up
+# the band's height, to keep within the specification's die area.
 set margin 2.16
-set port_channel 10.8
+set port_channel 8.64
+set south_band 6.48
 set port_west [snap [expr { $margin + 14.0 + 1.08 }] 0.432]
 set port_east [expr { $port_west + $port_width }]
 set strip 20.0
 set pacer_gap 14.04
 set core_east [expr { $port_east + $strip + 2 * $pacer_width + $pacer_gap }]
 set die_width [snap [expr { $core_east + $margin }] 0.432]
-set die_height [expr { 2 * $margin + 4 * $port_height + 3 * $port_channel }]
+set die_height [expr { 2 * $margin + $south_band + 4 * $port_height + 3 * $port_channel }]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr { $die_width - $margin }] [expr { $die_height - $margin }]] \
   -site asap7sc7p5t

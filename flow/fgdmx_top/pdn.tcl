@@ -8,11 +8,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 
-# M8 pairs every 5.31 um (a 24th of the partitions' pitch of 127.44 um) cross
+# M8 pairs every 5.22 um (a 24th of the partitions' pitch of 125.28 um) cross
 # the middle of every partition and channel. M9 pairs every 6.25 um are centred
 # on the columns of the 25 um bump grid, so that a 16 um pad covers three
 # straps of its own net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.31 -offset 3.92
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.22 -offset 0.86
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 2.208
 
 add_pdn_connect -grid core -layers {M1 M2}
