@@ -507,6 +507,14 @@ The partitions (143 um), a channel (12 um) and the pacer pair (40.7 um) take
 Above and below the 516 um stack, the ring pins and the clock and scan pins need
 about 12 um each. The top is then about 220 x 540 um.
 
+As built, the die is 236.74 x 503.28 um. Every partition has its clock, reset
+and scan pins on its south edge, and each of them needs a clock tap buffer and
+repeaters beside those pins. The three channels are therefore 8.64 um, and a
+band of rows 6.48 um high runs under port 3, which would otherwise stand on the
+core's edge with no row within 100 um of its clock pins. A row just under a
+partition keeps the 1.08 um halo, so each channel holds 6.48 um of rows and the
+band 5.4 um.
+
 Power grid and IR drop
 ----------------------
 

@@ -22,16 +22,16 @@ fgdmx_top,bench_idle_start_ns,5216.07
 fgdmx_top,bench_line_words_per_kcycle,1000
 fgdmx_top,bench_workload_end_ns,194878
 fgdmx_top,bench_workload_start_ns,185506
-fgdmx_top,cell_area_um2,4734.65
+fgdmx_top,cell_area_um2,4703.64
 fgdmx_top,core_area_um2,115966
 fgdmx_top,die_area_um2,119144
 fgdmx_top,excepted_endpoints,640
 fgdmx_top,exceptions,16
-fgdmx_top,hold_slack_ns,0.012013
+fgdmx_top,hold_slack_ns,0.008588
 fgdmx_top,max_delays_ns,1.1448
 fgdmx_top,period_ns,1.1448
-fgdmx_top,power_mw,337.335
-fgdmx_top,setup_slack_ns,0.003232
+fgdmx_top,power_mw,337.328
+fgdmx_top,setup_slack_ns,0.00852
 fgdmx_top,synth_cells,28708
 fgdmx_top,timed_endpoints,28440
-fgdmx_top,wire_length_um,349574
+fgdmx_top,wire_length_um,335277
