@@ -18,9 +18,9 @@ layouts, but the design is not signed off yet, because the project's own flat
 timing of both levels still finds shift-mode hold at FF 0.7 ps short on one
 line input of ``u_port3``. Run 12 is of the RTL before the partition's
 register block cancels a context access that a ring reset withdraws. The
-present RTL has been laid out (runs 18 and 19) but has not passed the
-project's own checks, and run 19's top fails one slew limit. No hand-off
-has been made from it, so these figures describe the earlier layout. The tables that ``make handoff-tables`` writes into
+present RTL has been laid out (runs 18 to 20) but has not passed the
+project's own skew check, and run 20's top carries 78 router markers from
+its ECO round. No hand-off has been made from it, so these figures describe the earlier layout. The tables that ``make handoff-tables`` writes into
 ``build/reports`` are marked as generated. A later run replaces them whole.
 
 Views

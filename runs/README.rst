@@ -43,6 +43,8 @@ Run  Commit   Level       Stage         WNS (ps)   TNS      Hold     Overflow  D
 18   181f8b7  fgdmx_top   signoff       +2.8       0        +9.3     0         0      4,739
 19   20b1a2a  fgdmx_port  signoff       +37.0      0        +11.1    0         0      2,419
 19   20b1a2a  fgdmx_top   signoff       +3.2       0        +12.0    0         0      4,735
+20   031b02b  fgdmx_port  signoff       +37.0      0        +11.1    0         0      2,419
+20   031b02b  fgdmx_top   signoff       +8.5       0        +8.6     0         0      4,704
 ===  =======  ==========  ============  =========  =======  =======  ========  =====  ==========
 
 Hold at placement is before the clock tree. Run 06's top row is its routed
@@ -79,7 +81,12 @@ flat timing fail. Run 19 is one make signoff of 20b1a2a, whose stages count
 the port budgets as sign-off and the flat check do: the partition is signed
 off by signoff run and flat timing passes, while the top fails electrical
 on one test_mode pin and the skew check fails on the ring pairs into
-u_port3 at FF. From run 04 on, WNS and hold are
+u_port3 at FF. Run 20 made the top again from its floorplan, with a band
+of rows under u_port3, in a copy of run 19's build, whose partition it
+reuses; make signoff of fa08539 and again of 031b02b judged the same
+layouts. The skew check fails on u_port0's pairs, and the top's ECO round
+left 78 router markers that the kit's deck, run on 245 of 1,224 windows,
+did not meet. From run 04 on, WNS and hold are
 signoff's worst over the corners (setup at SS, hold at FF) on extracted
 parasitics, and DRC is the kit's deck on the GDS.
 

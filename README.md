@@ -10,29 +10,27 @@ The design is built in ASAP7 with RVT and LVT cells only at 873.5 MHz. The
 partition `fgdmx_port` is hardened once and placed four times in the top
 `fgdmx_top`, with 42 SRAM macros in all.
 
-![Routed top level, run 19](runs/img/19_fgdmx_top_final.png)
+![Routed top level, run 20](runs/img/20_fgdmx_top_final.png)
 
-The design is **not signed off**. Run 19 is the second layout of the
+The design is **not signed off**. Run 20 is the third layout of the
 present RTL, in which the partition's register block cancels a context
-access that a ring reset withdraws (`runs/19_clean_run.rst`). It is `make
-signoff` of commit 20b1a2a, on a flow whose stages count the port budgets
-from the register that sign-off picks, and whose top counts its input
-budgets from the mean over both levels' registers, as the flat check does.
-The partition passes every check of `signoff run` (setup +37.0 ps at SS,
-hold +11.1 ps at FF). The top passes all but electrical (setup +3.2 ps at
-SS, hold +12.0 ps at FF): one pin of the `test_mode` net reads 385.2 ps
-against 320 ps (`signoff/pending`). Flat timing of both netlists now
-passes (func/SS setup +7.8 ps) but for its bad case `slow_grant_wire`, and
-the own checks of the floorplan, the SLVT count, scan shift, the
-four-state runs and idle power pass, each with its bad cases failing. The
-clock skew between the levels is inside the project's 35 ps at SS and
-reaches 45.4 ps at FF on the 82 ring pairs from `u_port2` into `u_port3`.
-Both failures come from `u_port3`'s pins on the core's south edge, where no
-row lies within 100 um: its clock pins get no tap buffer, and its
-`test_mode` wire runs round the partition. Release 1.0 is commit 4e2f1c8
-(`runs/release_1.0.rst`), on the RTL before the cancel, and its hand-off
-views come from run 12's routed databases (`make handoff`,
-`doc/integration.rst`). No hand-off of the present RTL has been made.
+access that a ring reset withdraws (`runs/20_south_band.rst`). Its top has
+a band of rows under `u_port3`, so that every partition's clock, reset and
+scan pins get buffers beside them, and 8.64 um channels. `make signoff` of
+031b02b gives "SIGNOFF PASS" at both levels, on the partition of run 19.
+The top's setup is +8.5 ps at SS and its hold
++8.6 ps at FF. Flat timing of both netlists passes (func/SS setup +6.5 ps)
+but for its bad case `slow_grant_wire`, and the own checks of the
+floorplan, the SLVT count, scan shift, the four-state runs and idle power
+pass, each with its bad cases failing. The clock skew between the levels
+fails: `u_port0`'s word registers into `u_merge0` reach -66.9 ps at SS,
+and the ring pairs from the top into `u_port0` +47.3 ps at FF, against the
+project's 35 ps. The finished top also carries 78 router markers (42 of
+them shorts) from its ECO round, which sign-off's sampled deck did not
+meet. Release 1.0 is commit 4e2f1c8 (`runs/release_1.0.rst`), on the RTL
+before the cancel, and its hand-off views come from run 12's routed
+databases (`make handoff`, `doc/integration.rst`). No hand-off of the
+present RTL has been made.
 
 The RTL is frozen at commit 3d27555. Later RTL changes need a reason from a
 report, a review or a failing test. Two have been made since. The ring node's
@@ -79,21 +77,21 @@ differs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +37.0 ps, hold +11.1 ps (FF); top WNS +3.2 ps, hold +12.0 ps (FF) after the ECO round and the last flavour swap. Flat timing of both netlists: func/SS setup +7.8 ps, hold +28.9 ps (SS) and +7.6 ps (FF), shift/SS setup +171.3 ps (run 18: func/SS -4.7 ps) | 19 (18) |
-| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +675.3 / +23.9 ps, top +291.5 / +31.1 ps (setup / hold at SS); crossings pass at both levels | 19 |
+| Core clock 873.5 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | partition WNS +37.0 ps, hold +11.1 ps (FF); top WNS +8.5 ps, hold +8.6 ps (FF) after the ECO round and the last flavour swap. Flat timing of both netlists: func/SS setup +6.5 ps, hold +18.2 ps (SS) and +5.7 ps (FF), shift/SS setup +328.9 ps (run 18: func/SS -4.7 ps) | 20 (18) |
+| Ring clock 100 MHz, asynchronous; scan shift 100 MHz | shift mode: partition +675.3 / +23.9 ps, top +328.9 / +16.1 ps (setup / hold at SS); crossings pass at both levels | 20 |
 | Line input 460 ps, client output 570 ps, ring I/O 4.5 ns | in the SDC from the mean clock arrival; scan ports in func keep 200 ps outside; sdc passes at both levels | 09 |
-| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 19 |
+| Sustained line rate, one word per cycle per port (`bench_line_words_per_kcycle` at least 1,000) | 1,000 on the slowest port, `+test=workload` | 20 |
 | Partition 54% utilization, 1.2:1 | 53.8% of the free area after scan stitching at freeze (run 06), core 138.2 x 112.3 um, die 1.22:1 | 06, 09 |
-| Top: channels at most 12 um, partitions stacked west in port order | channels of 10.8 um, ports 0 to 3 north to south (floorplan check on the final top) | 09 |
-| Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC and LVS pass at both levels | 09 |
-| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.57% (SRAM power is the specification's estimate) | 19 |
-| Slew 0.32 ns, clock slew 60 ps at TT | partition: no pin over either limit; top: one pin over, `wire12191/A` on the `test_mode` net at 385.2 ps at SS: **fails** (`signoff/pending`; run 18: none). Clock slew partition 46.6 ps, top 34.7 ps | 19 (18) |
-| Port skew 57.2 ps | partition 20.5 ps, top 20.6 ps (SS); between registers of the two levels, flat, -33.7 to +34.4 ps at SS (none over) and -20.5 to +45.4 ps at FF (82 ring pairs from `u_port2` into `u_port3` over) against the project's +-35 ps: **fails** (run 18: -54.9 to +26.6 ps at SS; run 17 passed) | 19 (18, 17) |
-| SLVT instances: zero | 0 in both final netlists | 19 |
-| Idle power at most 15% of full load | 9.5% on the routed design (standard cells at TT, 4.79 of 50.28 mW; SRAM power left out) | 19 |
-| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 19 |
-| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches; partition 99.4% and 99.4% | 19 |
-| Mutation check (26 of 30, 14 of 20) | top 27 of 30 and 17 of 20 caught; partition 27 of 30 and 16 of 20 | 19 |
+| Top: channels at most 12 um, partitions stacked west in port order | channels of 8.64 um and a 6.48 um band of rows under port 3, ports 0 to 3 north to south (floorplan check on the final top) | 20 |
+| Layers: partition M1 to M5, top to M7, M8 and M9 power only | routed so, 0 DRC in sign-off's windows and LVS pass at both levels; the top's router ended its ECO round with 78 markers, 42 of them shorts (`runs/20_south_band.rst`) | 20 |
+| Static IR drop 2.5% per rail (0.5% partition, 2.0% top) | partition 0.34%; top 1.46% (SRAM power is the specification's estimate) | 20 |
+| Slew 0.32 ns, clock slew 60 ps at TT | no pin over either limit at either level (run 19: the top's `test_mode` pin under `u_port3` at 385.2 ps). Clock slew partition 46.6 ps, top 39.3 ps | 20 (19) |
+| Port skew 57.2 ps | partition 20.5 ps, top 24.7 ps (SS); between registers of the two levels, flat, -66.9 to +25.4 ps at SS (56 pairs from `u_port0` into `u_merge0` over) and -40.7 to +47.3 ps at FF (85 over, the 82 ring pairs from the top into `u_port0` among them) against the project's +-35 ps: **fails** (run 19: 82 over at FF; run 17 passed) | 20 (19, 17) |
+| SLVT instances: zero | 0 in both final netlists | 20 |
+| Idle power at most 15% of full load | 9.6% on the routed design (standard cells at TT, 4.80 of 50.19 mW; SRAM power left out) | 20 |
+| Full scan, chains of at most 400 flops | every flop on a chain: 16 chains in the partition (longest 270), 88 at the top (longest 325, 20,264 flops), all shifted by the project's scan run | 20 |
+| Coverage 90% of lines and branches | top 99.6% of lines and 99.5% of branches; partition 99.4% and 99.4% | 20 |
+| Mutation check (26 of 30, 14 of 20) | top 27 of 30 and 17 of 20 caught; partition 27 of 30 and 16 of 20 | 20 |
 
 ## Using it
 
@@ -122,17 +120,23 @@ surviving mutants are described in `tb/README.md`.
 
 ## Open items
 
-- Run 19's layouts fail the project's skew check and the top's electrical
-  check, both on `u_port3`'s south edge, which is the core's edge
-  (`runs/19_clean_run.rst`, `signoff/pending`). Its clock pins get no tap
-  buffer and read 154 ps (`core_clk`) and 181 ps (`ring_clk`) of transition
-  at SS, and its ring registers arrive after `u_port2`'s by up to 45.4 ps at
-  FF, against the project's 35 ps. The clock trim can only delay a group,
-  and `u_port2/ring_clk` has only two buffers of its own. The `test_mode`
-  wire from the core's south-east corner to `u_port3` and north of it reads
-  385.2 ps against 320 ps, where `repair_design` judges on its own wire
-  estimate. Mirroring `u_port3` so that those pins face the channel, or
-  rows south of it, was not tried.
+- Run 20's layouts fail the project's skew check (`runs/20_south_band.rst`,
+  `signoff/pending`). `u_port0`'s clock enters 20 to 27 ps later than the
+  other partitions' at SS, behind two delay buffers of the balance step,
+  while `u_merge0`'s tree came out the earliest of the merge slices; the
+  clock trim can only delay a group and ran out of levels on `u_merge0`.
+  The ECO round's route then fell back to routing every net in its guides,
+  clock nets included, and the ring pairs into `u_port0` moved from the
+  +26.1 ps that the trim predicted at FF to +47.3 ps. The band of rows
+  under `u_port3` mended run 19's failures there (its ring pairs, and the
+  `test_mode` slew).
+- The top's ECO round in run 20 stopped on a pin without an access point
+  (DRT-1231), and both its pass on the named nets and its route of every
+  net ended on the same 78 markers: 42 shorts, 21 end-of-line keep-outs
+  and 15 spacing markers, some in the band under `u_port3` on M5 to M6.
+  The stage went on, so the finished top carries them. Sign-off's deck ran
+  on 245 of 1,224 windows and found none, and its routing check passes.
+  The stage should fail with markers left.
 - The stages from the clock tree on read the SDC again whenever their
   parasitics change, since it picks the register from which the port
   budgets count as it is read: read before the extraction, run 18's ECO
@@ -140,8 +144,8 @@ surviving mutants are described in `tb/README.md`.
   maximum input delays are raised to the mean over both levels' registers
   at SS (`flat_offset` in `flow/scripts/setup.tcl`), from the partition's
   mean clock latency at five transitions on its clock port, which its views
-  carry. On run 19 the flow's last session read -1.4 ps where flat timing
-  read +7.8 ps; that difference was not traced.
+  carry. On run 20 the flow's last session read +0.3 ps where flat timing
+  read +6.5 ps (run 19: -1.4 and +7.8 ps); that difference was not traced.
 - The flat-timing check's bad case `slow_grant_wire` does not fail, a
   listed miss since run 08: the net it scales at port 2's grant pin is a
   1 fF stub, so fifty times it leaves slack (`signoff/pending`). Shift mode
@@ -154,12 +158,13 @@ surviving mutants are described in `tb/README.md`.
   limits, may run a second round, and puts a buffer among the loads of each
   wide net whose extracted slew is over 85% of the limit, which
   repair_design leaves alone because it judges on its own wire estimate. In
-  run 19 it split one scan-enable net and ended with 290.2 ps against 320
+  run 19 (whose partition run 20 reuses) it split one scan-enable net and ended with 290.2 ps against 320
   ps in one round for hold (20.4 minutes), routing every net again. The
   top's ECO stage does not split nets so.
 - The top's ECO stage ends with a round of sizing and buffer insertion
   to a hold margin of 9 ps, routed with every untouched net's wires kept
-  (`flow/scripts/7_eco_route.tcl`). The nets that keep their wires lose
+  (`flow/scripts/7_eco_route.tcl`), and falls back to a route of every net
+  in its guides when that stops. The nets that keep their wires lose
   the clock tree's non-default rule for that route only, and after its
   first pass only marker passes run. In run 19 the round added or resized
   129 cells and routed 250 nets to 0 markers in 31.1 minutes (first pass
@@ -170,8 +175,8 @@ surviving mutants are described in `tb/README.md`.
   first pass (`runs/17_clean_run.rst`), so filler after the kept-wire route
   is the next step, not yet tried on the stage.
 - The top's last flavour swap (`eco-late-top`) works to 3 ps over
-  sign-off's setup uncertainty on the round's database; in run 19 it swapped
-  one cell to LVT.
+  sign-off's setup uncertainty on the round's database; in run 20 it swapped
+  one buffer to LVT.
 - Mutant 107 of the top's draw is proved to change no output of the pacer
   in functional mode under a bound: a request to the pacer that a ring
   reset drops has lasted at least 7 core cycles (the proof needs 6). The
