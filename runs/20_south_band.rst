@@ -12,10 +12,11 @@ It is ``make signoff SIGNOFF_FLAGS=--record`` of fa08539 in a clone whose
 ``build/`` held a copy of run 19's, at run 19's path, so the platform, the
 partition and the top's synthesis were up to date and the top was made
 again from its floorplan. The run started at 10:46 UTC and took 176.5
-minutes. Its only own-check failures besides the skew check were the top's
-stale pending row for the ``test_mode`` pin and the floorplan case
-``wide_channel``, whose 1.6 um shift left an 8.64 um channel inside the
-limit. Both were mended at 031b02b, and ``make signoff`` of 031b02b, with
+minutes. Besides the skew check and the flat check's listed miss, two
+things failed. The top's electrical check failed only on its pending row
+for the ``test_mode`` pin, since nothing failed under it any more, and the
+floorplan check's bad case ``wide_channel`` passed, since its 1.6 um shift
+left an 8.64 um channel inside the limit. Both were mended at 031b02b, and ``make signoff`` of 031b02b, with
 every flow stage up to date, ran both levels' sign-off and the own checks
 again on the same layouts in 45.8 minutes. The figures below are from that
 second run, and its timing and skew figures equal the first's.
@@ -38,7 +39,7 @@ Top, SS unless marked                           Run 19              Run 20
 ``u_port2`` -> ``u_port3`` ring pairs, FF       +41.0 to +45.4 ps   -0.8 to +3.6 ps
 worst slew (``wire12191/A``, ``test_mode``)     385.2 ps            no pin over 320 ps
 ``u_port0`` -> ``u_merge0``, SS                 -27.0 to +11.9 ps   -66.9 to -3.9 ps
-top -> ``u_port0`` ring pairs, FF              +11.7 to +18.1 ps   +40.2 to +47.3 ps
+top -> ``u_port0`` ring pairs, FF               +11.7 to +18.1 ps   +40.2 to +47.3 ps
 ==============================================  ==================  ==================
 
 Verdicts and figures
