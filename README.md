@@ -53,8 +53,9 @@ The measured figures at freeze (run 06) and on the signed-off layouts (run 07):
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), each
-on the RTL and flow of the commits that its record names. Runs 18 and 19
-are the present RTL (record commits 181f8b7 and 20b1a2a); every older run
+on the RTL and flow of the commits that its record names. Runs 18 to 20
+are the present RTL (record commits 181f8b7, 20b1a2a and 031b02b, run 20's
+partition being run 19's); every older run
 is of the RTL before the register block's cancel, which is why rows that name only older runs
 describe the layout as it was then. Run 06 is 2579fb7,
 run 07 is cd47cf1
